@@ -1,0 +1,492 @@
+.. ==========================================================================
+.. interface.rst
+.. Ports, registers and arithmetic of the block
+.. ==========================================================================
+
+=====================================================
+Combiner and equalizer: interface and behaviour
+=====================================================
+
+1 Overview
+==========
+
+``combiner_equalizer`` takes the main and diversity branches of a microwave
+receiver at two samples per symbol, aligns them, combines them for minimum
+dispersion and equalizes the sum with a T/2-spaced LMS equalizer. It gives
+one soft symbol per two input samples. This document states everything that
+can be seen at the ports and registers, fully enough to verify the block
+from it. The reference model (``model/``) implements sections 4 to 7 bit for
+bit.
+
+The datapath is a stall pipeline. An input sample is *accepted* at a rising
+edge of ``clk`` at which ``br_valid`` is high and the core is out of reset
+(section 8). Every accepted sample makes the pipeline advance by one *sample
+step*. Nothing in the datapath moves in a cycle without an accepted sample,
+so the output sequence does not depend on the pattern of gaps in
+``br_valid``. Samples are numbered n = 0, 1, 2, ... in the order accepted,
+from the first one after a core reset.
+
+2 Ports
+=======
+
+The ports are listed in the table below. Every input and output of the
+``br_``, ``eq_`` and ``s_axi_`` groups is timed on the clock named.
+
+=================  =====  ===  ==========  ===========================================
+Port               Width  Dir  Clock       Function
+=================  =====  ===  ==========  ===========================================
+clk                1      in   -           core clock, 133 MHz
+rst_n              1      in   -           core reset, active low, asynchronous
+br_valid           1      in   core_clk    sample valid, shared by both branches
+br_main_i          12     in   core_clk    main branch, in-phase
+br_main_q          12     in   core_clk    main branch, quadrature
+br_div_i           12     in   core_clk    diversity branch, in-phase
+br_div_q           12     in   core_clk    diversity branch, quadrature
+eq_valid           1      out  core_clk    high for one cycle per equalized symbol
+eq_i               12     out  core_clk    equalized symbol, in-phase
+eq_q               12     out  core_clk    equalized symbol, quadrature
+s_axi_aclk         1      in   -           AXI clock, clk divided by two
+s_axi_aresetn      1      in   -           AXI reset, active low, asynchronous
+s_axi_awvalid      1      in   axi_clk     write address valid
+s_axi_awready      1      out  axi_clk     write address ready
+s_axi_awaddr       12     in   axi_clk     write address
+s_axi_wvalid       1      in   axi_clk     write data valid
+s_axi_wready       1      out  axi_clk     write data ready
+s_axi_wdata        32     in   axi_clk     write data
+s_axi_wstrb        4      in   axi_clk     write byte strobes
+s_axi_bvalid       1      out  axi_clk     write response valid
+s_axi_bready       1      in   axi_clk     write response ready
+s_axi_bresp        2      out  axi_clk     write response
+s_axi_arvalid      1      in   axi_clk     read address valid
+s_axi_arready      1      out  axi_clk     read address ready
+s_axi_araddr       12     in   axi_clk     read address
+s_axi_rvalid       1      out  axi_clk     read data valid
+s_axi_rready       1      in   axi_clk     read data ready
+s_axi_rdata        32     out  axi_clk     read data
+s_axi_rresp        2      out  axi_clk     read response
+test_mode          1      in   -           0 in operation, 1 for scan
+scan_en            1      in   shift       scan shift enable
+scan_in            8      in   shift       scan chain inputs
+scan_out           8      out  shift       scan chain outputs
+=================  =====  ===  ==========  ===========================================
+
+Samples are two's complement. Branch samples are accepted with ``br_valid``
+alone: there is no ready, and a sample presented while the core is in reset
+is dropped. ``eq_i``, ``eq_q`` and ``eq_valid`` come straight from
+registers. ``eq_i`` and ``eq_q`` hold their value between symbols.
+
+``s_axi_aclk`` must have its rising edge on every second rising edge of
+``clk``. Integration notes give its window of arrival.
+
+3 Arithmetic conventions
+========================
+
+Every value is an integer in two's complement. Two operations narrow a
+value, and they are used at every narrowing below:
+
+* rnd(x, s), for s >= 1: (x + 2^(s-1)) >> s, where >> is an arithmetic
+  shift (floor). This rounds half up.
+* sat(x, w): x limited to [-2^(w-1), 2^(w-1) - 1]. satu(x, w) limits to
+  [0, 2^w - 1].
+
+A complex value is written a = a_i + j a_q, and the complex product is
+(a_i b_i - a_q b_q) + j (a_i b_q + a_q b_i). Widths in the text are those
+that the hardware holds. No intermediate result below can overflow its
+stated width, so only the sat() operations named can change a value.
+
+4 Alignment
+===========
+
+4.1 Bulk delay
+--------------
+
+Each branch passes a delay line of D samples, D from 0 to 511, set by
+DELAY_MAIN (Dm) and DELAY_DIV (Dd):
+
+    md[n] = m[n - Dm(n)],    vd[n] = d[n - Dd(n)]
+
+where m and d are the accepted main and diversity samples, and a sample
+with a negative index is 0. Dm(n) and Dd(n) are the settings in force for
+sample n (section 9). Because a setting travels with its sample, a change of
+delay takes effect at one sample: the output then jumps to the sample that
+the new delay points at. Samples accepted since the last core reset are
+available up to 511 back, and older positions read as 0.
+
+4.2 Fractional delay
+--------------------
+
+The diversity branch passes a cubic Lagrange (Farrow) interpolator with
+fractional delay F/256, F = FRAC (0 to 255). For each of the I and Q parts,
+with p_-1 = vd[n], p0 = vd[n-1], p1 = vd[n-2], p2 = vd[n-3]:
+
+==========================================  ========
+Step                                        Width
+==========================================  ========
+a3 = -p_-1 + 3 p0 - 3 p1 + p2               16
+a2 = 3 p_-1 - 6 p0 + 3 p1                   16
+a1 = -2 p_-1 - 3 p0 + 6 p1 - p2             16
+a0 = 6 p0                                   15
+h1 = a2 + rnd(a3 F, 8)                      17
+h2 = a1 + rnd(h1 F, 8)                      18
+h3 = a0 + rnd(h2 F, 8)                      19
+da[n] = sat(rnd(h3 10923, 16), 12)          12
+==========================================  ========
+
+F is F(n), the setting in force for sample n. The diversity output is then
+delayed by Dd + 1 + F/256 samples. The main branch gets a matching delay of
+one sample: ma[n] = md[n - 1].
+
+5 Combiner
+==========
+
+The main branch is multiplied by a real gain g = MAIN_GAIN (12 bits,
+unsigned, 1024 is unity) and the diversity branch by a complex weight
+w = w_i + j w_q (13 bits each, 1024 is unity). The sum is the combined
+signal c[n]:
+
+    s_i = g ma_i + (w_i da_i - w_q da_q)          (26 bits)
+    s_q = g ma_q + (w_i da_q + w_q da_i)          (26 bits)
+    c_i[n] = sat(rnd(s_i, 10), 12),   c_q[n] = sat(rnd(s_q, 10), 12)
+
+The weight is held as an amplitude A (12 bits, unsigned, 1024 is unity) and
+a phase P (10 bits, 2 pi / 1024 a step), and converted by a quarter-wave
+cosine table of 257 entries:
+
+    COS[k] = floor(16384 cos(pi k / 512) + 1/2),   k = 0 .. 256
+
+    cosv(P) = COS[P]           for 0   <= P <= 256
+            = -COS[512 - P]    for 256 <  P <  512
+            = -COS[P - 512]    for 512 <= P <= 768
+            = COS[1024 - P]    for 768 <  P <= 1023
+    sinv(P) = cosv((P - 256) mod 1024)
+
+    w_i = rnd(A cosv(P), 14),   w_q = rnd(A sinv(P), 14)
+
+After a core reset A = 1024 and P = 0, so w = 1024 + j0. The weight changes
+only at the steps given in section 6.3.
+
+6 Dispersion measurement and steering
+=====================================
+
+6.1 Windows
+-----------
+
+The combined samples are divided into windows. Window j integrates the
+2,048 samples c[s_j] .. c[s_j + 2047] (1,024 symbols), with s_0 = 0 and
+s_(j+1) = s_j + 2048 + 64. The 64 samples between two windows are not
+integrated: they may have been combined with the weight in force before the
+window end.
+
+6.2 Band powers
+---------------
+
+Each window is cut into 256 blocks of 8 samples x[0..7], and each block
+gives three bins of an 8-point DFT, at 0 and plus or minus fs/8. Even terms
+are exact. Odd terms are summed after removing one eighth of a turn, which is
+then applied once with 181/256 as 1/sqrt(2):
+
+==========================================================================  =====
+Step                                                                        Width
+==========================================================================  =====
+X0 = x[0] + ... + x[7]                                                      15
+Ep = x[0] - j x[2] - x[4] + j x[6],     Op = x[1] - j x[3] - x[5] + j x[7]  14
+Em = x[0] + j x[2] - x[4] - j x[6],     Om = x[1] + j x[3] - x[5] - j x[7]  14
+Xp_i = Ep_i + rnd((Op_i + Op_q) 181, 8),   Xp_q = Ep_q + rnd((Op_q - Op_i) 181, 8)  16
+Xm_i = Em_i + rnd((Om_i - Om_q) 181, 8),   Xm_q = Em_q + rnd((Om_i + Om_q) 181, 8)  16
+for each bin X: Y = rnd(X, 2) per part (14), then B = Y_i^2 + Y_q^2         28
+==========================================================================  =====
+
+The block powers B0, Bp and Bm are summed over the window's 256 blocks
+(36 bits each), and the window gives P0, Pp and Pm = satu(rnd(sum, 4), 32).
+Since B is below 2^28, the saturation never acts.
+
+6.3 Dispersion and steering
+---------------------------
+
+From one window:
+
+    slope = Pp - Pm,    curvature = Pp + Pm - 2 P0
+    D = |slope| + |curvature|   (34 bits),    S = P0 + Pp + Pm   (34 bits)
+
+The products D x Sr and Dr x S below take 69 bits.
+
+D is the dispersion and S the total power. Dispersion is compared on the
+normalized spectrum, D / S, by cross-multiplication, so a move that only
+lowers the combined power is not taken for progress.
+
+The steering controller holds A and P, the saved pair As and Ps, the
+reference Dr and Sr, the flags have_ref and trial, and the move index mv
+(0: phase up, 1: phase down, 2: amplitude up, 3: amplitude down). After a
+core reset have_ref = trial = 0 and mv = 0.
+
+At the end of each window (the step of its last sample) the controller takes
+STEER_EN, PHASE_STEP and AMP_STEP as in force for that last sample, and:
+
+1. If STEER_EN is 0: have_ref = 0, trial = 0, and the weight stays.
+2. Else, if have_ref is 0: Dr = D, Sr = S, have_ref = 1, then move.
+3. Else, if trial is 1 and D x Sr < Dr x S: the trial is kept. Dr = D,
+   Sr = S, mv stays, then move.
+4. Else: the trial is reverted. A = As, P = Ps, mv = (mv + 1) mod 4. Dr and
+   Sr stay. Then move.
+
+A move saves As = A and Ps = P, sets trial = 1, and applies move mv:
+P = (P + PHASE_STEP) mod 1024, P = (P - PHASE_STEP) mod 1024,
+A = min(A + AMP_STEP, 4095) or A = max(A - AMP_STEP, 0).
+
+The weight that results from the end of window j is used for combined
+samples from c[s_(j+1)] on, that is from the first sample of the next
+window.
+
+7 Equalizer
+===========
+
+7.1 Filter
+----------
+
+The equalizer has EQ_TAPS complex taps (an even number, 4 to 10; read it
+from INFO). Symbol k is made from the combined samples x[2k] and x[2k+1],
+where x = c and pairs count from sample 0 after a core reset. Each tap t
+(0 .. EQ_TAPS - 1) is held as H[t], 24 bits for each part with 2^22 as
+unity, and is used as h[t] = sat(rnd(H[t], 8), 16) for each part, so 2^14
+is unity:
+
+    y_full[k] = sum over t of h[t] x[2k + 1 - t]       (33 bits; x at a negative index is 0)
+    y[k] = sat(rnd(y_full[k], 14), 12)   per part
+
+y[k] is the symbol given on ``eq_i`` and ``eq_q``. Taps with an odd t meet
+the first sample of a symbol and those with an even t the second.
+
+7.2 Slicer and error
+--------------------
+
+QAM_ORDER selects b = 2, 3, 4 or 5 levels bits per axis (16-, 64-, 256- and
+1024-QAM), and the level spacing d = 2^(10 - b). For each part of y:
+
+    q = y >> (11 - b), limited to [-2^(b-1), 2^(b-1) - 1]
+    decision = (2 q + 1) d
+    e = decision - y      (13 bits)
+
+The outer levels are at plus or minus (2^b - 1) d, a little under 1,024, so
+the constellation leaves 6 dB of headroom to full scale.
+
+7.3 Update
+----------
+
+With s = 8 + LMS_SHIFT, each tap receives from symbol k the update
+
+    U_k[t] = rnd(e[k] conj(x[2k + 1 - t]), s)    per part (17 bits)
+    (e conj(x) = (e_i x_i + e_q x_q) + j (e_q x_i - e_i x_q))
+
+LMS_SHIFT = 0 freezes adaptation: U_k = 0 for every symbol k whose setting
+is 0. The error of symbol k updates the taps used from symbol k + 5 on:
+
+    H_k[t] = sat(H_(k-1)[t] + U_(k-5)[t], 24)
+
+where H_k are the taps that make y[k].
+
+7.4 Initial taps
+----------------
+
+After a core reset, and at a commit with REINIT set, the taps are
+reinitialized: H[c] = 2^22 + j0 with c = EQ_TAPS / 2 - 1, and every other
+tap 0. A commit's REINIT goes with the first sample accepted after the
+commit applies, and takes effect at symbol k0, the first symbol whose first
+sample 2 k0 is that sample or a later one. Then H_k0 = H_init, and every
+update U_j with j < k0 is dropped, so symbols k0 to k0 + 4 use H_init. The
+REINIT of a commit that no sample uses (a second commit applies before any
+sample is accepted) has no effect.
+
+The settings of the equalizer (QAM_ORDER, LMS_SHIFT, REINIT) for symbol k
+are those in force for sample 2k.
+
+7.5 Output
+----------
+
+``eq_valid`` is high for exactly one cycle for each symbol, and ``eq_i`` and
+``eq_q`` hold y[k] in that cycle. Symbol k leaves after the input has
+advanced a fixed number of steps beyond sample 2k + 1, so the last symbols
+stay in the pipeline while ``br_valid`` is low. The number of steps is
+given in the register INFO and in section 11.
+
+8 Resets
+========
+
+Each clock domain has its own reset, asserted and released through a
+two-stage synchronizer in its own domain. Let F be the first rising edge of
+``clk`` at which ``rst_n`` is sampled low, and R the first at which it is
+sampled high again.
+
+==============  ===========================================================
+Reset           Effect of this reset alone
+==============  ===========================================================
+rst_n           From edge F + 1 until edge R + 1 the core is in reset. The
+                datapath, the delay-line fill state, the detector, the
+                steering controller and the taps are cleared, and samples in
+                flight are lost. ``eq_valid`` is low. Samples presented at
+                edges up to R + 1 are dropped; the first sample accepted is
+                the first with ``br_valid`` high at edge R + 2 or later, and
+                it is sample 0. The control registers keep their values,
+                and the settings in force are loaded from them while the
+                core is in reset (section 9). Status reads and COMMIT
+                writes that reach the slave while the core is in reset
+                answer SLVERR. Other AXI traffic goes on.
+s_axi_aresetn   The AXI slave and the control registers return to their
+                reset values, and no AXI handshake completes while the AXI
+                domain is in reset (every READY and VALID output is low).
+                The settings in force in the core stay until the next
+                commit or core reset. The datapath goes on.
+==============  ===========================================================
+
+Let Fa be the first rising edge of ``s_axi_aclk`` at which
+``s_axi_aresetn`` is sampled low, and Ra the first at which it is sampled
+high again. The AXI domain is in reset at edges Fa + 2 to Ra + 1 of
+``s_axi_aclk``. The READY outputs rise at edge Ra + 2, so the first access
+can reach the slave at edge Ra + 3. A
+master must hold its VALID outputs low while ``s_axi_aresetn`` is low, as
+AXI requires. An access that reaches the slave at edge Fa + 1 gets no
+response, and a control write there is undone by the reset.
+
+For the AXI slave, an access *reaches the slave* at the rising edge of
+``s_axi_aclk`` at which its address handshake completes, and for a write
+both the AW and the W handshake are complete. The core is taken to be in
+reset at that edge if it is one of the edges F + 2 to R + 1 of ``clk``.
+
+9 Commit and settings in force
+==============================
+
+The settings are DELAY_MAIN, DELAY_DIV, FRAC, MAIN_GAIN, CTRL.STEER_EN,
+PHASE_STEP, AMP_STEP, LMS_SHIFT and QAM_ORDER. A write changes only the
+control register. A write to COMMIT copies every control register into the
+settings in force in one transfer.
+
+Let A be the edge at which a COMMIT write reaches the slave. If the core is
+not in reset at A, the new settings apply to every sample accepted at edge
+A + 4 of ``clk`` or later, and samples accepted earlier keep the old ones.
+Each setting travels with its sample through the pipeline, so no sample
+sees a mix of old and new settings. REINIT = 1 in the COMMIT data also
+reinitializes the taps at the first symbol whose first sample uses the new
+settings.
+
+While the core is in reset (edges F + 2 to R + 1) the settings in force are
+loaded from the control registers at every edge, so after a core reset the
+block uses the control registers as written at edges up to R. REINIT has no meaning there,
+since a core reset reinitializes the taps anyway.
+
+The outcome where two requests meet:
+
+==========================================  ===============================================
+Case                                        Outcome
+==========================================  ===============================================
+Two commits at edges A1 < A2                Samples accepted from A1 + 4 to A2 + 3 use the
+                                            first set, from A2 + 4 on the second. If no
+                                            sample is accepted in between, the first set is
+                                            never used.
+Commit while the core is in reset           SLVERR, no effect. The settings are reloaded at
+                                            release anyway.
+Commit whose A + 4 falls in a core reset    The commit is dropped. The reset loads the
+                                            control registers as written up to R.
+Control write while the core is in reset    OKAY. The value is used from the release on.
+Commit during an AXI reset                  Not possible: no handshake completes.
+AXI reset, then core reset                  The core loads the control registers' reset
+                                            values at the core reset.
+Read and write of one register at the       The read returns the value before the write.
+same edge
+Read of a status register while it is       The read returns the value before or after the
+updated                                     update, never a mix: each register changes at
+                                            one edge.
+==========================================  ===============================================
+
+10 Registers
+============
+
+The slave accepts one write and one read at a time, and they proceed
+independently. AW and W may come in either order, or together. ``awready``
+and ``wready`` are high while the slave waits for that channel. ``bvalid``
+rises in the cycle after the write reaches the slave and stays high until
+``bready``. ``arready`` is high while no read is in progress, and ``rvalid``
+rises in the cycle after the read reaches the slave, with the data sampled
+at that edge. Exactly one response is given per access, whether ``bready``
+or ``rready`` is held high or not.
+
+Addresses are byte addresses of 32-bit words; bits 1:0 are ignored. A write
+with some strobes low leaves those bytes of the register unchanged. Writes
+to read-only or unmapped addresses, reads of COMMIT or of unmapped
+addresses, and status reads and COMMIT writes while the core is in reset
+answer SLVERR (``2'b10``) and have no effect. A read that answers SLVERR
+returns 0. Every other access answers OKAY. Unused bits read as 0.
+
+A write to COMMIT commits whatever its strobes are. REINIT is bit 0 of the
+data when byte 0 is strobed, and 0 otherwise.
+
+The control registers are listed below.
+
+======  ===========  ======  =====  =========================================
+Offset  Name         Bits    Reset  Function
+======  ===========  ======  =====  =========================================
+0x000   CTRL         0       0      STEER_EN: steering on
+0x004   COMMIT       0       -      write only: commit; bit 0 REINIT
+                                    reinitializes the taps
+0x008   DELAY_MAIN   8:0     0      main-branch bulk delay, samples
+0x00C   DELAY_DIV    8:0     0      diversity-branch bulk delay, samples
+0x010   FRAC         7:0     0      diversity fractional delay, 1/256 sample
+0x014   MAIN_GAIN    11:0    1024   main-branch gain, 1024 is unity
+0x018   PHASE_STEP   7:0     4      steering phase step, 2 pi / 1024
+0x01C   AMP_STEP     7:0     16     steering amplitude step, 1/1024
+0x020   LMS_SHIFT    3:0     6      LMS step 2^-(8 + value); 0 freezes
+0x024   QAM_ORDER    1:0     0      0: 16, 1: 64, 2: 256, 3: 1024-QAM
+======  ===========  ======  =====  =========================================
+
+The status registers are read only. A core reset clears them, except that
+WEIGHT and WEIGHT_IQ give the weight after reset (A = 1024, P = 0,
+w = 1024 + j0). They read SLVERR while the core is in reset, INFO too.
+
+===================  ===========  =======  ==========================================
+Offset               Name         Bits     Content
+===================  ===========  =======  ==========================================
+0x100                POWER_0      31:0     P0 of the last window
+0x104                POWER_POS    31:0     Pp of the last window
+0x108                POWER_NEG    31:0     Pm of the last window
+0x10C                DISPERSION   31:0     satu(D, 32) of the last window
+0x110                TOTAL        31:0     satu(S, 32) of the last window
+0x114                WEIGHT       11:0     A
+                                  25:16    P
+0x118                WEIGHT_IQ    15:0     w_i, sign-extended
+                                  31:16    w_q, sign-extended
+0x11C                WINDOWS      31:0     windows completed since the core reset
+0x120                INFO         3:0      EQ_TAPS
+                                  15:8     output latency in steps (section 11)
+                                  23:16    tap latency in steps (section 11)
+0x200 + 4 t          TAP t        15:0     h[t] in-phase part
+                                  31:16    h[t] quadrature part
+===================  ===========  =======  ==========================================
+
+The window registers (0x100 to 0x11C) change together at one edge. That
+edge comes at most 48 cycles after the step at which the window's last
+sample reaches the detector, which is a fixed number of steps after that
+sample is accepted (section 11), and before the first sample of the next
+window is combined. WEIGHT and WEIGHT_IQ give the weight that
+the next window uses. TAP t exists for t < EQ_TAPS, and higher addresses up
+to 0x2FC are unmapped. Each tap read is coherent, since both parts are in
+one word and change at the same edge.
+
+11 Latency
+==========
+
+The latency figures of the implementation are given in the table below.
+They are counted in sample steps, not cycles.
+
+==============================================  =====================
+Path                                            Steps
+==============================================  =====================
+sample n accepted to symbol with 2k + 1 = n     given in INFO[15:8]
+   leaving on ``eq_i``, ``eq_q``
+==============================================  =====================
+
+12 Test
+=======
+
+With ``test_mode`` high, the AXI domain is clocked from ``clk`` and both
+reset synchronizers are bypassed, so ``rst_n`` and ``s_axi_aresetn`` act
+directly. ``scan_en`` high shifts the eight chains from ``scan_in`` to
+``scan_out`` on rising edges of ``clk``. The clock gates pass every edge
+while ``scan_en`` is high. The SRAMs are not in the chains.
