@@ -1,0 +1,86 @@
+# ==========================================================================
+# Makefile
+# Build of the combiner and equalizer block
+# ==========================================================================
+
+TOP    := combiner_equalizer
+BUILD  := build
+DESIGN := designs/$(TOP).json
+
+# RTL files in the order of the design description
+RTL_FILES ?= $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN))
+
+.DEFAULT_GOAL := help
+
+.PHONY: help synth equiv FORCE
+
+# --------------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------------
+
+# A stage depends on a stamp that holds the sums of its input files and its
+# settings. The stamp is rewritten only when they change, so a stage reruns
+# when the content of an input changes, and never for a newer date alone.
+# $(call content_stamp,STAMP,FILES_VARIABLE,SETTINGS_VARIABLE,BUILT_FIRST)
+define content_stamp
+$(1): FORCE | $(4)
+	@mkdir -p $$(@D)
+	@{ printf '%s\n' '$$($(3))'; sha256sum $$($(2)); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "changed inputs: $$@"; fi
+endef
+
+include tools/tools.mk
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+SYNTH_DIR     ?= $(BUILD)/synth
+SYNTH_SDC     := constraints/func.sdc
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_INPUTS   = $(RTL_FILES) $(SYNTH_SDC) /opt/signoff/sdc.tcl $(SLOW_CELLS) $(SLOW_MACROS) \
+                 tools/synthesize.tcl tools/tools.mk
+
+$(eval $(call content_stamp,$(SYNTH_DIR)/inputs.sum,SYNTH_INPUTS,SYNTHESIS_SETTINGS,))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
+	$(if $(strip $(RTL_FILES)),,$(error no RTL files from $(DESIGN)))
+	$(run_synthesis)
+
+synth: $(SYNTH_NETLIST)
+
+# --------------------------------------------------------------------------
+# Layout
+# --------------------------------------------------------------------------
+
+-include flow/stages.mk
+
+# --------------------------------------------------------------------------
+# Equivalence
+# --------------------------------------------------------------------------
+
+# The synthesized netlist by default; the layout's last netlist is given as
+# EQUIV_NETLIST, and the stages of synthesis guide the proof of either.
+EQUIV_DIR     ?= $(BUILD)/equiv
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_INPUTS   = $(RTL_FILES) $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(SLOW_CELLS) $(SLOW_MACROS) \
+                 tools/equivalence.mk tools/remove_port.py
+
+$(eval $(call content_stamp,$(EQUIV_DIR)/inputs.sum,EQUIV_INPUTS,EQUIVALENCE_SETTINGS,$(EQUIV_NETLIST) $(SYNTH_NETLIST)))
+
+$(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sum
+	$(run_equivalence)
+
+equiv: $(EQUIV_DIR)/equivalent
+
+# --------------------------------------------------------------------------
+# Help
+# --------------------------------------------------------------------------
+
+help:
+	@echo "make synth    synthesis at the slow corner into $(SYNTH_DIR)"
+	@echo "make equiv    proves EQUIV_NETLIST (default $(SYNTH_NETLIST)) equal to the RTL, in $(EQUIV_DIR)"
+	@echo "make help     this list"
+	@echo
+	@echo "A stage reruns when the sums of its inputs and settings change (STAGE/inputs.sum)."
+	@echo "Tools, versions and thread counts are in tools/tools.mk, described in tools/README.rst."

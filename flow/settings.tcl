@@ -1,0 +1,108 @@
+# ==========================================================================
+# settings.tcl
+# Kit views and floorplan targets of the layout
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Run
+# --------------------------------------------------------------------------
+
+set flow_dir        $::env(FLOW_DIR)
+set netlist         $::env(FLOW_NETLIST)
+set sdc_file        $::env(FLOW_SDC)
+set top             combiner_equalizer
+
+# --------------------------------------------------------------------------
+# Kit
+# --------------------------------------------------------------------------
+
+set kit_dir         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef        $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef        $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_lef        $kit_dir/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+set cell_lib_slow   $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_lib_slow   $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+set sram_pattern    RM_IHPSG13_2P_*
+set site            CoreSite
+set site_width      0.48
+set row_height      3.78
+set track_x         0.48
+set track_y         0.42
+set tie_pattern     sg13g2_tie*
+set buffer_patterns {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*}
+
+# flop and its scan twin
+set scan_twins {
+  sg13g2_dfrbp_1    sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2    sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1   sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2   sg13g2_sdfrbpq_2
+}
+
+# --------------------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------------------
+
+set utilization     0.52
+set utilization_tol 0.01
+set aspect_ratio    1.6
+set notch_width     0.40
+set notch_height    0.45
+set core_margin_x   3.84
+set core_margin_y   3.78
+
+# --------------------------------------------------------------------------
+# SRAM column
+# --------------------------------------------------------------------------
+
+set sram_halo       10.0
+set sram_channel    60.48
+set lower_orient    MX
+set upper_orient    R0
+
+# --------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------
+
+set edge_pin_layer  Metal3
+set south_pin_layer Metal2
+set west_pin_pitch  2.1
+set notch_pin_pitch 2.1
+set south_pin_pitch 4.8
+
+# side of each port group, by name prefix
+set pin_sides {
+  br_               west
+  eq_               notch
+  s_axi_            south
+  clk               south
+  rst_n             south
+  test_mode         south
+  scan_             south
+}
+
+# --------------------------------------------------------------------------
+# Routing and scan
+# --------------------------------------------------------------------------
+
+set signal_layers   Metal1-Metal5
+set scan_chains     8
+set chain_balance   0.10
+
+# asynchronous inputs, whose synchronizers' first stages end no chain
+set async_inputs    {rst_n s_axi_aresetn}
+
+# --------------------------------------------------------------------------
+# Design loading
+# --------------------------------------------------------------------------
+
+proc read_libraries {} {
+  read_liberty $::cell_lib_slow
+  read_liberty $::sram_lib_slow
+}
+
+proc load_stage {name} {
+  read_libraries
+  read_db $::flow_dir/$name.odb
+  read_sdc $::sdc_file
+}
