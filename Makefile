@@ -6,9 +6,10 @@
 TOP    := combiner_equalizer
 BUILD  := build
 DESIGN := designs/$(TOP).json
+PYTHON ?= /usr/bin/python3
 
 # RTL files in the order of the design description
-RTL_FILES ?= $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN))
+RTL_FILES ?= $(shell $(PYTHON) -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN))
 
 .DEFAULT_GOAL := help
 
@@ -74,12 +75,38 @@ $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sum
 equiv: $(EQUIV_DIR)/equivalent
 
 # --------------------------------------------------------------------------
+# Sign-off and continuous integration
+# --------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+CI_CHECKS      := lock,design,bench,mutants
+
+.PHONY: signoff-function signoff-early equiv-placed ci
+
+# Each sign-off run gets a folder of its own, since a run empties it.
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff_function
+
+signoff-early: $(FLOW_DIR)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(BUILD)/signoff_early
+
+equiv-placed: $(FLOW_DIR)/placed.v
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/placed.v EQUIV_DIR=$(BUILD)/equiv_placed
+
+ci:
+	scripts/ci_steps.sh signoff-function flow-place flow-check equiv-placed signoff-early
+
+# --------------------------------------------------------------------------
 # Help
 # --------------------------------------------------------------------------
 
 help:
 	@echo "make synth    synthesis at the slow corner into $(SYNTH_DIR)"
 	@echo "make equiv    proves EQUIV_NETLIST (default $(SYNTH_NETLIST)) equal to the RTL, in $(EQUIV_DIR)"
+	@echo "make flow-place    layout through placement into $(FLOW_DIR)"
+	@echo "make flow-check    floorplan and scan targets on the placed design"
+	@echo "make flow-picture  doc/layout_placed.png"
+	@echo "make ci            the checks of continuous integration"
 	@echo "make help     this list"
 	@echo
 	@echo "A stage reruns when the sums of its inputs and settings change (STAGE/inputs.sum)."

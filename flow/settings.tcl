@@ -16,9 +16,13 @@ set top             combiner_equalizer
 # Kit
 # --------------------------------------------------------------------------
 
+# The technology and cell LEFs are the flow platform's copies of the kit's,
+# which the sign-off reads too. Their via rules differ in name from the
+# kit's own, so a DEF written with the kit's copy does not read back.
 set kit_dir         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef        $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef        $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform_dir    $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef        $platform_dir/lef/sg13g2_tech.lef
+set cell_lef        $platform_dir/lef/sg13g2_stdcell.lef
 set sram_lef        $kit_dir/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 set cell_lib_slow   $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_lib_slow   $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
