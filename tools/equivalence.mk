@@ -20,7 +20,7 @@ $(REFERENCE) --top $(TOP) --lib $(SLOW_CELLS) --lib $(SLOW_MACROS) --remove-port
 	--findings $(EQUIV_DIR)/in/reference.findings -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) \
 	> $(EQUIV_DIR)/reference.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/reference.log; exit 1; }
 
-python3 tools/remove_port.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v --top $(TOP) --port scan_out
+$(PYTHON) tools/remove_port.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v --top $(TOP) --port scan_out
 cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 
 golden_x=free; \

@@ -50,3 +50,9 @@ endef
 SYNTHESIS_SETTINGS = $(SYNTHESIS) $(SYNTHESIS_THREADS) | $(SYNTHESIS_VERSION)
 
 include tools/equivalence.mk
+
+# --------------------------------------------------------------------------
+# Layout log check
+# --------------------------------------------------------------------------
+
+LAYOUT_LOG_CHECK := tools/check_layout_log.sh
