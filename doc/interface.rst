@@ -117,15 +117,15 @@ available up to 511 back, and older positions read as 0.
 
 The diversity branch passes a cubic Lagrange (Farrow) interpolator with
 fractional delay F/256, F = FRAC (0 to 255). For each of the I and Q parts,
-with p_-1 = vd[n], p0 = vd[n-1], p1 = vd[n-2], p2 = vd[n-3]:
+with p0 = vd[n], p1 = vd[n-1], p2 = vd[n-2], p3 = vd[n-3]:
 
 ==========================================  ========
 Step                                        Width
 ==========================================  ========
-a3 = -p_-1 + 3 p0 - 3 p1 + p2               16
-a2 = 3 p_-1 - 6 p0 + 3 p1                   16
-a1 = -2 p_-1 - 3 p0 + 6 p1 - p2             16
-a0 = 6 p0                                   15
+a3 = -p0 + 3 p1 - 3 p2 + p3                 16
+a2 = 3 p0 - 6 p1 + 3 p2                     16
+a1 = -2 p0 - 3 p1 + 6 p2 - p3               16
+a0 = 6 p1                                   15
 h1 = a2 + rnd(a3 F, 8)                      17
 h2 = a1 + rnd(h1 F, 8)                      18
 h3 = a0 + rnd(h2 F, 8)                      19
@@ -150,7 +150,7 @@ signal c[n]:
 
 The weight is held as an amplitude A (12 bits, unsigned, 1024 is unity) and
 a phase P (10 bits, 2 pi / 1024 a step), and converted by a quarter-wave
-cosine table of 257 entries:
+cosine table of 257 entries::
 
     COS[k] = floor(16384 cos(pi k / 512) + 1/2),   k = 0 .. 256
 
@@ -183,18 +183,20 @@ window end.
 Each window is cut into 256 blocks of 8 samples x[0..7], and each block
 gives three bins of an 8-point DFT, at 0 and plus or minus fs/8. Even terms
 are exact. Odd terms are summed after removing one eighth of a turn, which is
-then applied once with 181/256 as 1/sqrt(2):
+then applied once with 181/256 as 1/sqrt(2). The width of each result is
+given on the right::
 
-==========================================================================  =====
-Step                                                                        Width
-==========================================================================  =====
-X0 = x[0] + ... + x[7]                                                      15
-Ep = x[0] - j x[2] - x[4] + j x[6],     Op = x[1] - j x[3] - x[5] + j x[7]  14
-Em = x[0] + j x[2] - x[4] - j x[6],     Om = x[1] + j x[3] - x[5] - j x[7]  14
-Xp_i = Ep_i + rnd((Op_i + Op_q) 181, 8),   Xp_q = Ep_q + rnd((Op_q - Op_i) 181, 8)  16
-Xm_i = Em_i + rnd((Om_i - Om_q) 181, 8),   Xm_q = Em_q + rnd((Om_i + Om_q) 181, 8)  16
-for each bin X: Y = rnd(X, 2) per part (14), then B = Y_i^2 + Y_q^2         28
-==========================================================================  =====
+    X0   = x[0] + x[1] + ... + x[7]                                   15
+    Ep   = x[0] - j x[2] - x[4] + j x[6]                              14
+    Op   = x[1] - j x[3] - x[5] + j x[7]                              14
+    Em   = x[0] + j x[2] - x[4] - j x[6]                              14
+    Om   = x[1] + j x[3] - x[5] - j x[7]                              14
+    Xp_i = Ep_i + rnd((Op_i + Op_q) 181, 8)                           16
+    Xp_q = Ep_q + rnd((Op_q - Op_i) 181, 8)                           16
+    Xm_i = Em_i + rnd((Om_i - Om_q) 181, 8)                           16
+    Xm_q = Em_q + rnd((Om_i + Om_q) 181, 8)                           16
+    Y    = rnd(X, 2), each part, for X = X0, Xp, Xm                   14
+    B    = Y_i^2 + Y_q^2                                              28
 
 The block powers B0, Bp and Bm are summed over the window's 256 blocks
 (36 bits each), and the window gives P0, Pp and Pm = satu(rnd(sum, 4), 32).
@@ -203,7 +205,7 @@ Since B is below 2^28, the saturation never acts.
 6.3 Dispersion and steering
 ---------------------------
 
-From one window:
+From one window::
 
     slope = Pp - Pm,    curvature = Pp + Pm - 2 P0
     D = |slope| + |curvature|   (34 bits),    S = P0 + Pp + Pm   (34 bits)

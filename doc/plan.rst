@@ -1,0 +1,518 @@
+.. ==========================================================================
+.. plan.rst
+.. Design plan with floorplan and clocking
+.. ==========================================================================
+
+========================================
+Combiner and equalizer: design plan
+========================================
+
+1 Design
+========
+
+``combiner_equalizer`` is the space-diversity combiner and T/2-spaced LMS
+equalizer of the receiver of a long-hop microwave backhaul modem. It takes
+the main and diversity branches from the front end's resampler as 12-bit I
+and Q at two samples per symbol, aligns them in whole samples and in
+fractions of a sample, and combines them with a weight that a steering
+controller moves toward minimum dispersion. The sum is equalized, and one
+12-bit I and Q symbol per two input samples goes to the demapper, which is
+placed in the notch of the block's L outline. An AXI4-Lite slave sets the
+delays, step sizes and QAM order and reads back powers, the weight and the
+taps. Ports, registers and arithmetic are given in the specification.
+
+The block is hardened on IHP SG13G2 as one flat partition at 133 MHz
+(7.5 ns), with about 32,000 standard cells planned and four
+RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs. Setup is signed off at the slow
+corner (1.08 V, 125 C) with 5% OCV, and hold at the slow and fast corners.
+
+The datapath is a stall pipeline. The input registers load in every cycle,
+and every register behind them advances only on a sample step, a cycle in
+which a sample is accepted. Latencies, windows and the adaptation delay are
+counted in sample steps, so the output does not depend on the pattern of
+gaps in ``br_valid``. One symbol leaves per two accepted samples, which is
+66.5 Mbaud at the full input rate whatever the tap count.
+
+1.1 Sources of figures
+----------------------
+
+Measured figures in this document name one of the runs below. Every other
+figure is planned or derived in the text.
+
+===============================  ==========================================================
+Run                              Content
+===============================  ==========================================================
+first synthesis                  synthesis of the RTL at EQ_TAPS = 4 at the slow corner
+                                 (``make synth``), with cell counts by unit
+trial netlist                    the netlist of the first synthesis
+placed run of the trial netlist  the trial netlist through floorplan, scan insertion, power
+                                 grid and placement (``make flow-place``), with ideal clocks
+                                 and placement parasitics
+equalizer trials                 synthesis of ``lms_equalizer`` alone at 4, 6, 8 and 10 taps
+6-tap trial                      synthesis of the block at EQ_TAPS = 6
+grid solver trial                static IR solution on an earlier placement of a trial
+                                 netlist, typical library at 1.2 V
+===============================  ==========================================================
+
+2 Units and data flow
+=====================
+
+The units are listed below in data-flow order, one module each. Latencies
+are in sample steps and come from the RTL.
+
+==================  ===================  ==============================================  ========
+Instance            Module               Function                                        Steps
+==================  ===================  ==============================================  ========
+u_input             input_stage          port registers of ``br_*``, seven copies of     \-
+                                         the sample step, settings in force
+u_delay_main        delay_line           delay of 0 to 511 samples on the main branch    3
+                                         in two SRAMs, delay 0 bypassed
+u_delay_div         delay_line           the same on the diversity branch                3
+u_farrow            farrow_interp        cubic Farrow interpolator on diversity,         6
+                                         matching delay on main
+u_combiner          branch_combiner      main gain, diversity weight, sum, window        2
+                                         timing
+u_detector          subband_detector     band powers at 0 and plus or minus fs/8         \-
+u_steering          steering_controller  weight moves at each window end                 \-
+u_equalizer         lms_equalizer        EQ_TAPS complex taps, adder tree, slicer,       5
+                                         error, update, output registers
+u_frac_delay        step_delay           FRAC beside its samples                         3
+u_combiner_delay    step_delay           combiner settings beside their samples          9
+u_equalizer_delay   step_delay           equalizer settings beside their samples         11
+u_axi               axi_regs             AXI4-Lite slave, control and status registers   \-
+u_axi_clock         clock_mux            test clock mux of the AXI domain                \-
+u_core_reset        reset_sync           reset synchronizer of core_clk                  \-
+u_axi_reset         reset_sync           reset synchronizer of axi_clk                   \-
+inside the units    sram_2p_256x32       wrapper of the SRAM macro                       \-
+inside the units    clock_gate           wrapper of sg13g2_slgcp_1                       \-
+==================  ===================  ==============================================  ========
+
+Samples enter on the west edge into ``u_input``, pass the two delay lines
+and the interpolator, and meet in the combiner. The combined signal feeds
+the equalizer, whose output registers drive ``eq_*`` on the notch edge, and
+the detector, whose window powers drive the steering controller. The
+controller returns the new weight to the combiner for the first sample of
+the next window. Settings written over AXI take effect at a commit, which
+loads them into ``u_input`` as the settings in force. From there each
+setting travels through a ``step_delay`` chain beside the samples it
+applies to.
+
+Each complex multiplier of the equalizer's filter, and each of its update,
+serves two taps. It takes the odd-t tap on the first step of a symbol and
+the even-t tap on the second, so the equalizer holds EQ_TAPS / 2 complex
+multipliers for the filter and as many for the update. The error of symbol
+k updates the taps used from symbol k + 5 on (the specification, section
+7.3), which leaves ten sample steps for the tap products, adder tree,
+slicer, error broadcast, update products and tap write.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The block has the two clocks below. They are synchronous, so every
+crossing between them is an ordinary timed path.
+
+==========  ==============  =========  ==========================  =============================================
+SDC name    Port            Period     Source                      Registers
+==========  ==============  =========  ==========================  =============================================
+core_clk    ``clk``         7.5 ns     modem top                   datapath, SRAMs, port registers, status
+axi_clk     ``s_axi_aclk``  15 ns      ``clk`` divided by two at   AXI slave and control registers
+                                       the modem top
+==========  ==============  =========  ==========================  =============================================
+
+A rising edge of axi_clk falls on every second rising edge of core_clk,
+and both waveforms start at 0 in the constraints. The divider at the top
+makes ``s_axi_aclk`` reach the block's pins between 0 and 0.6 ns after
+``clk`` (planned window). The constraints model this as a source latency of
+axi_clk, 0 ns minimum and 0.6 ns maximum, so the setup and hold of every
+crossing are timed across the whole window. The integration notes state
+the window that the top must keep.
+
+While ``test_mode`` is high, ``u_axi_clock`` feeds the AXI domain from
+``clk``. The shift mode then has one clock, the chains need no lockup
+latch, and the top's divider plays no part in scan. The mux is a library
+cell (sg13g2_mux2_1), so that case analysis in the constraints has a fixed
+pin to act on.
+
+The registers behind the input registers are clocked through 18 clock
+gates (sg13g2_slgcp_1 in the ``clock_gate`` wrapper, trial netlist). The
+sample step enables them, except in the steering controller, whose gates
+follow the window end.
+
+3.2 Resets
+----------
+
+Each domain has its own asynchronous active-low reset pin, ``rst_n`` for
+core_clk and ``s_axi_aresetn`` for axi_clk. ``u_core_reset`` and
+``u_axi_reset`` pass the assertion as well as the release through two
+stages on their own clock. Every register therefore enters and leaves reset
+just after an edge of its own clock, and nothing that the other domain or
+the demapper samples changes between edges. Both clocks must run while a
+reset is asserted. In test mode a mux bypasses each synchronizer and the pin
+acts directly. What a reset of one domain alone does is given in the
+specification, section 8.
+
+The path from each reset pin to the first stage of its synchronizer is
+bounded to one period of its clock, and it has no hold check, because the
+synchronizer takes either edge.
+
+3.3 Modes
+---------
+
+The two timed modes are listed below.
+
+======  ============  ============  ======================================  ===========================
+Mode    test_mode     scan_en       Clocks                                  Constraints
+======  ============  ============  ======================================  ===========================
+func    0, by case    0, by case    core_clk 7.5 ns, axi_clk 15 ns          ``constraints/func.sdc``
+        analysis      analysis
+shift   1, by case    free          core_clk 40 ns (25 MHz), on ``clk``     ``constraints/shift.sdc``
+        analysis                    only
+======  ============  ============  ======================================  ===========================
+
+In the shift mode every port has 12 ns in and out of the 40 ns period, and
+both reset pins are bounded to the 28 ns that remain.
+
+4 Timing budgets
+================
+
+The budgets below are setup budgets at the slow corner, with 0.25 ns setup
+uncertainty and 5% late derate. Port budgets are taken against the mean
+clock arrival at the block's registers, and 0.3 ns is the planned setup
+time of a scan flop.
+
+=====================================  ===============================================  ===================
+Path                                   Derivation (ns)                                  Budget
+=====================================  ===============================================  ===================
+``br_*`` port to input register        7.5 - 3.4 input delay - 0.25 - 0.3               3.55 ns
+``eq_*`` output register to port       7.5 - 2.6 output delay - 0.25                    4.65 ns, clock to
+                                                                                        output included
+``s_axi_*`` port to slave register     15 - 7.5 input delay - 0.25 - 0.3                6.95 ns
+slave register to ``s_axi_*`` port     15 - 7.5 output delay - 0.25                     7.25 ns
+SRAM read data to register             7.5 - 0.25 - 5.55 x 1.05 clock to DOUT - 0.3     1.12 ns for wire
+                                                                                        and skew
+core_clk to axi_clk, setup             7.5 from a core edge to the next axi edge        6.95 ns
+                                       - 0.25 - 0.3, capture at 0 ns arrival
+core_clk to axi_clk, hold              capture up to 0.6 ns late, + 0.05 uncertainty    shortest path 0.65
+                                                                                        ns over the hold
+                                                                                        time
+axi_clk to core_clk, setup             7.5 - 0.6 late launch - 0.25 - 0.3               6.35 ns
+sample step                            7.5 - 0.25 from a step register to every clock   7.25 ns, less clock
+                                       gate enable                                      to output and setup
+error broadcast                        7.5 - 0.25 per hop, two hops                     7.25 ns a hop, less
+                                                                                        clock to output and
+                                                                                        setup
+=====================================  ===============================================  ===================
+
+The SRAM gives its read data 5.25 to 5.55 ns after the read clock (slow
+library, over its range of clock slew and load), which leaves about 1.1 ns
+after derate and setup. The read data are therefore registered at the macro
+edge with no logic in front, and the read registers stand in the channel
+next to the DOUT pins. The write port asks for up to 1.03 ns of hold on its
+data inputs and 0.85 ns on its addresses (slow library), which hold repair
+after the clock tree must cover. With ideal clocks the placed run of the
+trial netlist still shows -0.55 ns of hold slack on A_DIN[0] of a main
+SRAM.
+
+The axi_clk window moves setup and hold in opposite directions. A path from
+core_clk to axi_clk has its least setup time when ``s_axi_aclk`` arrives
+early and its hardest hold when it arrives 0.6 ns late, while a path from
+axi_clk to core_clk loses the 0.6 ns from its setup.
+
+``br_valid`` is registered in seven copies, one for each group of units
+that uses the step. The wire from the pin to a copy lies in the 3.55 ns
+input budget, and the wire from a copy to its clock gates and enables in
+one cycle. Across the L these wires run round the SRAM column and the notch
+for up to 2.2 mm (planned). In the placed run of the trial netlist the
+copies stand between 12 and 1,022 um east of the west edge, near the gates
+that they enable, and the farthest is 1.41 mm (Manhattan) from the
+``br_valid`` pin.
+
+The error register is copied into EQ_TAPS / 2 operand registers, one for
+each complex update multiplier, on the next step. Each copy feeds the four
+real multipliers of its tap pair, 2 x EQ_TAPS real multipliers in all
+(8 at EQ_TAPS = 4). Each hop takes one cycle, the first with wire alone
+and the second with the multiply.
+
+The placed run of the trial netlist meets every setup budget with a worst
+slack of +1.16 ns (func, slow corner). The figure is an estimate, since the
+clocks are ideal and the parasitics come from placement. The scan flop's
+library setup at the slews of that run is 0.37 to 0.39 ns, which takes up
+to 0.09 ns more from each budget than planned.
+
+5 Sizing
+========
+
+The equalizer's tap count moves the size most. It may be set from 4 to 10
+after trial synthesis, and it is set to the value whose cell count lies
+nearest the planned 32,000. The first synthesis at EQ_TAPS = 4 gives
+36,556 cells, and the 6-tap trial gave 43,591, so EQ_TAPS = 4. Every tap
+serves the equalizer.
+
+The cost of a tap is shown by the equalizer trials below.
+
+=======  ======  =========  ==========
+Taps     Cells   Registers  Area (um2)
+=======  ======  =========  ==========
+4        15,413  1,007      185,095
+6        22,773  1,301      265,496
+8        30,198  1,593      347,725
+10       37,527  1,887      427,210
+=======  ======  =========  ==========
+
+Each tap adds about 3,700 cells and 147 registers, with every multiplier
+already serving two taps.
+
+The cells of the first synthesis are listed below by unit. Areas count the
+flops before the scan swap.
+
+==================  ======  =========  ==========  ======
+Instance            Cells   Registers  Area (um2)  SRAMs
+==================  ======  =========  ==========  ======
+u_equalizer         14,924  1,007      180,696     0
+u_farrow            6,838   652        91,439      0
+u_steering          4,724   493        63,178      0
+u_combiner          4,557   202        51,094      0
+u_detector          2,613   428        42,039      0
+u_axi               992     128        13,896      0
+u_input             523     184        11,984      0
+u_delay_main        294     139        8,186       2
+u_delay_div         292     136        8,041       2
+u_combiner_delay    262     261        12,826      0
+u_equalizer_delay   78      77         3,803       0
+u_frac_delay        25      24         1,207       0
+u_core_reset        3       2          116         0
+u_axi_reset         3       2          116         0
+u_axi_clock         1       0          18          0
+top level           427     0          3,547       0
+total               36,556  3,735      492,185     4
+==================  ======  =========  ==========  ======
+
+The unit counts leave out the netlist's 533 buffers and 2 tie cells, so the
+trial netlist holds 37,091 standard cells. The placed run of the trial
+netlist holds 39,938, after repair buffers, tie cells for constant inputs
+and the scan enable tree.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The outline is an L, a box of 1.6 to 1 without its north-east corner of 40%
+of the width by 45% of the height, so the L keeps 82% of the box. Its area
+is the standard-cell area at 52% utilization plus the SRAMs with their
+halos. The cell area counts every flop at the area of its scan twin,
+because the scan swap follows the floorplan.
+
+The outline is derived below. Figures come from the floorplan stage of the
+placed run of the trial netlist, and the targets from
+``flow/settings.tcl``.
+
+=====================================================  =======================================
+Step                                                   Value
+=====================================================  =======================================
+standard-cell area, flops at scan area                 551,066 um2
+divided by 0.52                                        1,059,742 um2
+four SRAMs with 10 um halos, 4 x 722.83 x 156.97 um    453,851 um2
+area of the L                                          1,513,593 um2
+bounding box, divided by 0.82                          1,845,845 um2
+core at 1.6 to 1, on 284 rows of 3,580 sites           1,718.40 x 1,073.52 um
+die, with margins of 3.84 and 3.78 um                  1,726.08 x 1,081.08 um
+notch, from (1,035.84, 593.46) to the die corner       690.24 x 487.62 um
+drawn L                                                1,529,456 um2, 82.0% of the die box
+rows after the notch and SRAM cuts                     1,048,799 um2
+utilization of the rows                                52.5% at floorplan, 52.5% after
+                                                       placement and repair
+=====================================================  =======================================
+
+The planning figures of 63.5 um2 a scan flop and 11 um2 for each other
+cell gave 0.56 mm2 of cells and a box near 1,730 by 1,080 um, within 0.3%
+of the measured die. The outline is recomputed from the measured area at
+RTL freeze, and the pin coordinates follow it.
+
+6.2 Notch
+---------
+
+Nothing of the block lies in the notch. It carries a hard placement
+blockage and obstructions on Metal1 to TopMetal1, which start one track
+(0.42 um) inside its edge so that the pins on the edge keep their spacing.
+Rows beside and below the notch end one margin short of it. TopMetal2
+stays free over the whole block for the top. The LEF abstract describes the
+L with an OVERLAP shape, so that the top can place the demapper in the
+notch.
+
+6.3 SRAM column
+---------------
+
+The four SRAMs (702.83 by 136.97 um each) stand in one column at the west
+edge, at x = 13.92 um, one halo and a site boundary from the core edge. They
+form two pairs, diversity above main, because the branches enter on the
+west edge and each pair serves one branch. The floorplan script finds the
+branch of each SRAM by tracing its write data back to the ``br_div_*`` or
+``br_main_*`` ports.
+
+In a pair the lower SRAM is mirrored (MX, pins up) and the upper one is not
+(R0, pins down), so both pin rows face one channel of 60.48 um (16 rows).
+The halos take 10 um from each side, which leaves 40.48 um of rows for the
+write data, addresses and read registers. During global placement a region
+over each channel holds the cells on that pair's SRAM pins (193 and 195
+cells in the placed run of the trial netlist, 26% of the channel) and keeps
+other cells out. The backs of the two pairs meet across two halos.
+
+The SRAM positions in the placed run of the trial netlist are listed below.
+
+==================================  ======  ==========  ==============  ==============
+Instance                            Pair    Orient      y from (um)     y to (um)
+==================================  ======  ==========  ==============  ==============
+u_delay_main.u_bank_high.u_macro    main    MX          378.01          514.98
+u_delay_main.u_bank_low.u_macro     main    R0          575.46          712.43
+u_delay_div.u_bank_high.u_macro     div     MX          732.43          869.40
+u_delay_div.u_bank_low.u_macro      div     R0          929.88          1,066.85
+==================================  ======  ==========  ==============  ==============
+
+With its halos the column spans x = 3.84 to 726.75 um and y = 368.01 to
+1,076.85 um. It leaves 364 um below it for the south-west region.
+
+6.4 Regions
+-----------
+
+Each region is sized from its units' cell area in the first synthesis at
+the core's 52% utilization. The planned regions and the placement of the
+trial netlist are compared below. Placed positions are the 10th to 90th
+percentiles of the unit's cell positions.
+
+=============================================  =============================  ============  =================================
+Region                                         Units                          Area at 52%   Placed run of the trial netlist
+=============================================  =============================  ============  =================================
+SRAM channels                                  delay lines                    31,200 um2    in the channels, part of the main
+                                                                                            line south of the column
+west edge at the channel mouths                input stage                    23,000 um2    port registers at x = 8 to 149,
+                                                                                            y = 529 to 911
+south-west, below the column                   AXI slave, detector, steering  229,100 um2   combiner here (x = 221 to 615,
+                                                                                            y = 174 to 325)
+east of the column, into the bottom bar        interpolator, matching delay,  308,400 um2   interpolator as planned (x = 780
+                                               combiner, settings delays                    to 991, y = 559 to 994), detector
+                                                                                            here (x = 781 to 986)
+bottom bar east, below the notch               equalizer, output registers    347,500 um2   as planned (x = 1,133 to 1,648,
+                                               on the notch edge                            y = 91 to 503)
+=============================================  =============================  ============  =================================
+
+Only the channel regions are set by the floorplan. The other regions come
+from timing-driven placement, which in the placed run of the trial netlist
+put the combiner south of the column and the detector and steering controller east of it.
+The AXI slave follows its pins along the south edge.
+
+6.5 Pins
+--------
+
+Pins are on routing tracks and one micron long. The sides are listed
+below, and the integration notes give every coordinate.
+
+===============================  =============================  =========  =======  =====
+Side                             Ports                          Layer      Pitch    Pins
+===============================  =============================  =========  =======  =====
+west edge                        ``br_div_*`` at the diversity  Metal3     2.1 um   49
+                                 channel mouth, ``br_main_*``
+                                 at the main channel mouth,
+                                 ``br_valid`` between the
+                                 pairs
+inner edge of the notch          ``eq_valid``, ``eq_i``,        Metal3     2.1 um   25
+                                 ``eq_q``, from 10 um above
+                                 the inner corner
+south edge, below the column     ``s_axi_*``, with              Metal2     4.8 um   108
+                                 ``s_axi_aclk`` and
+                                 ``s_axi_aresetn`` first
+south edge, east of the column   ``clk``, ``rst_n``,            Metal2     4.8 um   20
+                                 ``test_mode``, ``scan_*``
+whole L                          VDD, VSS                       TopMetal1  50 um    \-
+===============================  =============================  =========  =======  =====
+
+6.6 Routing layers
+------------------
+
+Signals and clocks route on Metal1 to Metal5. TopMetal1 carries the supply
+stripes, and TopMetal2 belongs to the top. The SRAMs block Metal1 to Metal4,
+so the step and error wires that pass the column or the notch run in the
+channels or on Metal5 between the supply straps. The trial global route of
+the placed run of the trial netlist uses 16% of the Metal1 to Metal5
+resources with no overflow left. Its tightest spot is at the south-west
+corner of the SRAM column, at 117% of what detailed routing can fill, and
+0.2% of the die is above 100%.
+
+6.7 Power grid
+--------------
+
+The grid has the three levels below.
+
+=========  ==========  ========  ==============  ==========================================
+Layer      Direction   Width     Pitch per net   Use
+=========  ==========  ========  ==============  ==========================================
+Metal1     horizontal  0.44 um   7.56 um         followpin rails on every row edge
+Metal5     horizontal  2 um      20 um           straps over each SRAM, crossing its Metal4
+                                                 supply pins
+TopMetal1  vertical    5 um      50 um           stripes over the whole L, the block's
+                                                 supply pins
+=========  ==========  ========  ==============  ==========================================
+
+VDD and VSS stripes alternate 25 um apart. The stripes east of the notch
+edge stop below the notch. Each crossing of a rail with a stripe of its net
+carries a via stack from Metal1 to TopMetal1. The SRAM straps join the
+macro's Metal4 pins below and TopMetal1 above. VDD! covers only the third
+of the macro next to its pin edge, so the 20 um pitch leaves at least two
+straps of each net across it in either orientation.
+
+The limit is a static drop of 3% on each rail, counted from the TopMetal1
+pins at the typical corner, which is 36 mV of the 1.2 V supply. The grid is
+sized for a local density of 5 W/mm2 (planned), more than 20 times the
+0.22 W/mm2 average of the grid solver trial's power (0.337 W). Each
+crossing then feeds 50 um of a rail that serves two rows (7.56 um), that is
+378 um2 and 1.58 mA. The drop is estimated below with the kit's LEF
+resistances.
+
+==================================  ==================================================  ========
+Part                                Derivation                                          Drop
+==================================  ==================================================  ========
+via stack, Metal1 to TopMetal1      Via1 to Via4 with 12 cuts of 20 ohm each            11.8 mV
+                                    (6.67 ohm), TopVia1 with 5 cuts of 4 ohm
+                                    (0.8 ohm), 1.58 mA
+Metal1 rail between two stripes     0.135 ohm/sq over 0.44 um, 31.5 uA/um over 50 um    3.0 mV
+                                    fed at both ends, i r L^2 / 8
+total per rail                                                                          14.8 mV
+==================================  ==================================================  ========
+
+The hand estimate of about 15 mV is 1.2% of the supply and leaves 21 mV.
+Most of it sits in the via stacks, which is why the stripes are wide (more
+cuts) and close (short rails). The grid solver trial gave a worst drop of
+34.6 mV on VDD and 35.3 mV on VSS (2.9%), with sources on every TopMetal1
+node. That figure is an estimate from a trial netlist and an earlier grid.
+It is more than twice the hand estimate at a far lower average density,
+and its worst node was not located, so the cause of the difference is open.
+Sign-off solves the grid of the routed block.
+
+The IR-drop limit is split between the levels, because their drops add.
+The block is held to its 3% from its TopMetal1 pins. The drop of the top's
+TopMetal2 grid and supply network down to these pins is the top's part,
+and the integration notes give what the block's stripes add to it.
+
+7 Test
+======
+
+Every flop is a scan flop. The scan stage swaps each flop for its scan
+twin (sg13g2_sdfrbpq_1 or _2 in the trial netlist) after the floorplan and
+before the power grid, and wires its scan enable. After global placement
+the flops are ordered along a path through horizontal bands of five rows,
+west to east and back, and cut into eight chains from ``scan_in[n]`` to
+``scan_out[n]``. The chains may differ by at most 10%.
+In the placed run of the trial netlist the 3,735 flops form chains of 466
+and 467. A chain never ends on the first stage of a reset synchronizer.
+``scan_en`` reaches the flops through a tree of sg13g2_buf_4 with a fanout
+of at most eight, built along the same path.
+
+In test mode the AXI domain runs on ``clk`` and both synchronizers are
+bypassed, so the chains mix both domains freely. The clock gates take
+``scan_en`` on their test enable and pass every edge while it is high. The
+chains shift at 25 MHz on ``clk`` alone. The SRAMs are not in the chains,
+and their BIST is held off in the wrapper.
