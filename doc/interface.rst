@@ -474,15 +474,25 @@ one word and change at the same edge.
 11 Latency
 ==========
 
-The latency figures of the implementation are given in the table below.
-They are counted in sample steps, not cycles.
+Latencies are counted in sample steps, so they hold under any pattern of
+gaps. Let E(n) be the edge of ``clk`` at which sample n is accepted. The
+figures of the implementation are given in the table below.
 
-==============================================  =====================
-Path                                            Steps
-==============================================  =====================
-sample n accepted to symbol with 2k + 1 = n     given in INFO[15:8]
-   leaving on ``eq_i``, ``eq_q``
-==============================================  =====================
+======================  =====  ============================================================
+Figure                  Steps  Rule
+======================  =====  ============================================================
+output latency          16     symbol k is on ``eq_i`` and ``eq_q``, with ``eq_valid`` high,
+                               from edge E(2k + 17) + 1 to edge E(2k + 17) + 2
+tap latency             11     see below
+window result           12     the window registers of window j change at most 48 cycles
+                               after edge E(s_j + 2047 + 12)
+======================  =====  ============================================================
+
+The output latency is INFO[15:8] and the tap latency INFO[23:16]. TAP reads
+are exact only while the input is stopped. When no sample has been accepted
+for two cycles after sample n, with n - 11 = 2m, every tap register holds
+H_m. With n - 11 = 2m + 1, the even-t taps hold H_m and the odd-t taps hold
+sat(H_m + U_(m-4), 24). Before sample 11 the taps hold their initial values.
 
 12 Test
 =======

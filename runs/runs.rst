@@ -1,0 +1,66 @@
+.. ==========================================================================
+.. runs.rst
+.. Table of implementation runs
+.. ==========================================================================
+
+====
+Runs
+====
+
+1 Table
+=======
+
+Each run is listed below with the stage it reached and its main figures.
+Timing is at the slow corner (1.08 V, 125 C) with 5% derate and 0.25 ns
+setup uncertainty. Before the clock tree, clocks are ideal and parasitics
+are estimated from placement. Cells are counted without buffers and tie
+cells unless stated. A record in this folder describes each run that
+decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - R01
+     - 59e0178, EQ_TAPS = 6
+     - synthesis
+     - +0.05, estimate
+     - \-
+     - \-
+     - \-
+     - \-
+     - 43,591 cells, 571,497 um2
+     - ``01_sizing.rst``
+   * - R02
+     - 59e0178
+     - synthesis
+     - +0.13, estimate
+     - \-
+     - \-
+     - \-
+     - \-
+     - 36,556 cells, 492,185 um2
+     - ``01_sizing.rst``
+   * - R03
+     - 004165e
+     - placement
+     - +1.16
+     - 0.00
+     - -0.55, ideal clocks
+     - 0, trial route
+     - \-
+     - 52.5 % at floorplan, 54.9 % placed
+     - ``02_first_placement.rst``
+
+WNS of a synthesis is its own estimate of the layout, not a timing report.
+Overflow at placement comes from a trial global route. Hold before the
+clock tree is read with ideal clocks and is repaired after it.
