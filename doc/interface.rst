@@ -346,7 +346,8 @@ high again. The AXI domain is in reset at edges Fa + 2 to Ra + 1 of
 can reach the slave at edge Ra + 3. A
 master must hold its VALID outputs low while ``s_axi_aresetn`` is low, as
 AXI requires. An access that reaches the slave at edge Fa + 1 gets no
-response, and a control write there is undone by the reset.
+response, and a control write there is undone by the reset. A COMMIT there
+applies the control registers' reset values.
 
 For the AXI slave, an access *reaches the slave* at the rising edge of
 ``s_axi_aclk`` at which its address handshake completes, and for a write
@@ -484,15 +485,17 @@ Figure                  Steps  Rule
 output latency          16     symbol k is on ``eq_i`` and ``eq_q``, with ``eq_valid`` high,
                                from edge E(2k + 17) + 1 to edge E(2k + 17) + 2
 tap latency             11     see below
-window result           12     the window registers of window j change at most 48 cycles
-                               after edge E(s_j + 2047 + 12)
+window result           12     the window registers of window j keep their values up to
+                               edge E(s_j + 2047 + 12) and change at most 48 cycles after it
 ======================  =====  ============================================================
 
 The output latency is INFO[15:8] and the tap latency INFO[23:16]. TAP reads
 are exact only while the input is stopped. When no sample has been accepted
 for two cycles after sample n, with n - 11 = 2m, every tap register holds
 H_m. With n - 11 = 2m + 1, the even-t taps hold H_m and the odd-t taps hold
-sat(H_m + U_(m-4), 24). Before sample 11 the taps hold their initial values.
+sat(H_m + U_(m-4), 24), where U_(m-4) counts as 0 if a REINIT at symbol
+m or earlier dropped it. Before sample 11 the taps hold their initial
+values.
 
 12 Test
 =======

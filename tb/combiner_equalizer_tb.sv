@@ -11,12 +11,13 @@ module combiner_equalizer_tb;
   // Case limits and codes
   // ==========================================================================
 
-  localparam int MAX_SAMPLES  = 1 << 17;
-  localparam int MAX_EXPECTED = 1 << 16;
-  localparam int MAX_OPS      = 1 << 12;
-  localparam int MAX_ERRORS   = 20;
-  localparam int MAX_OFFSET   = 4;
-  localparam int NEVER        = 32'h7fff_ffff;
+  localparam int MAX_SAMPLES   = 1 << 17;
+  localparam int MAX_EXPECTED  = 1 << 16;
+  localparam int MAX_OPS       = 1 << 12;
+  localparam int MAX_ERRORS    = 20;
+  localparam int MAX_OFFSET    = 4;
+  localparam int OUTPUT_OFFSET = 2;
+  localparam int NEVER         = 32'h7fff_ffff;
 
   // Outputs are judged only from this cycle on, because gate-level runs start
   // from random register contents that both resets need a few edges to clear.
@@ -205,9 +206,10 @@ module combiner_equalizer_tb;
   int           segment_symbols;
   int           symbols_checked;
 
-  // Symbol k leaves a fixed number of cycles after the edge that accepts
-  // sample 2k + 1 + latency. Each offset of 1 to MAX_OFFSET cycles keeps its
-  // own latency until a gap rules it out.
+  // Symbol k leaves with eq_valid high in the cycle that ends OUTPUT_OFFSET
+  // edges after the edge that accepts sample 2k + 1 + latency. The latency
+  // is learnt from the first symbol and checked against INFO. The history
+  // keeps MAX_OFFSET edges, of which only OUTPUT_OFFSET is taken.
   bit           recent_accepted [MAX_OFFSET];
   int           recent_index    [MAX_OFFSET];
   bit           timing_known;
@@ -423,14 +425,14 @@ module combiner_equalizer_tb;
     return (edge_cycle + 1) & ~1;
   endfunction
 
-  // every AXI READY and VALID output must be low
+  // every AXI READY and VALID output must be low, from AXI edge Fa + 2 to Ra + 2
   function automatic bit axi_quiet(int edge_cycle);
-    return edge_cycle >= axi_fall_edge + 6 && edge_cycle <= axi_rise_edge + 2;
+    return edge_cycle >= axi_fall_edge + 4 && edge_cycle <= axi_rise_edge + 4;
   endfunction
 
-  // slave out of reset and its synchronizer settled
+  // READY outputs are up from AXI edge Ra + 3, the first that an access can reach
   function automatic bit axi_settled(int edge_cycle);
-    return axi_rise_edge != NEVER && edge_cycle >= axi_rise_edge + 8;
+    return axi_rise_edge != NEVER && edge_cycle >= axi_rise_edge + 6;
   endfunction
 
   // ==========================================================================
@@ -594,13 +596,13 @@ module combiner_equalizer_tb;
   function automatic void learn_timing(int symbol);
     for (int d = 0; d < MAX_OFFSET; d++) begin
       offset_latency[d] = recent_index[d] - 1 - 2 * symbol;
-      offset_alive[d]   = recent_accepted[d] && offset_latency[d] >= 0 &&
+      offset_alive[d]   = recent_accepted[d] && d + 1 == OUTPUT_OFFSET && offset_latency[d] >= 0 &&
                           (!info_known || offset_latency[d] == info_latency);
       timing_known |= offset_alive[d];
     end
     if (!timing_known)
-      report($sformatf("symbol %0d of segment %0d left with no step of sample 2k + 1 + latency 1 to %0d cycles before",
-                       symbol, segment_number, MAX_OFFSET));
+      report($sformatf("symbol %0d of segment %0d left without a sample 2k + 1 + latency accepted %0d cycles before",
+                       symbol, segment_number, OUTPUT_OFFSET));
   endfunction
 
   task automatic check_symbols();
