@@ -50,6 +50,8 @@ endef
 SYNTHESIS_SETTINGS = $(SYNTHESIS) $(SYNTHESIS_THREADS) | $(SYNTHESIS_VERSION)
 
 include tools/equivalence.mk
+include tools/simulate.mk
+include tools/scan.mk
 
 # --------------------------------------------------------------------------
 # Layout log check
