@@ -40,7 +40,7 @@ SYNTH_DIR     ?= $(BUILD)/synth
 SYNTH_SDC     := constraints/func.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_INPUTS   = $(RTL_FILES) $(SYNTH_SDC) /opt/signoff/sdc.tcl $(SLOW_CELLS) $(SLOW_MACROS) \
-                 tools/synthesize.tcl tools/tools.mk
+                 tools/synthesize.tcl
 
 $(eval $(call content_stamp,$(SYNTH_DIR)/inputs.sum,SYNTH_INPUTS,SYNTHESIS_SETTINGS,))
 
