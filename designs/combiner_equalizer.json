@@ -36,6 +36,7 @@
       "+case=qam",
       "+case=delays",
       "+case=steering",
+      "+case=steer_off",
       "+case=core_reset",
       "+case=axi_reset",
       "+case=axi",

@@ -502,6 +502,8 @@ values.
 
 With ``test_mode`` high, the AXI domain is clocked from ``clk`` and both
 reset synchronizers are bypassed, so ``rst_n`` and ``s_axi_aresetn`` act
-directly. ``scan_en`` high shifts the eight chains from ``scan_in`` to
+directly: the core is in reset while ``rst_n`` is low, and the first sample
+is accepted at the first rising edge of ``clk`` after ``rst_n`` rises.
+``scan_en`` high shifts the eight chains from ``scan_in`` to
 ``scan_out`` on rising edges of ``clk``. The clock gates pass every edge
 while ``scan_en`` is high. The SRAMs are not in the chains.

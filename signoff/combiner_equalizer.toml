@@ -29,6 +29,15 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # --------------------------------------------------------------------------
+# Benches
+# --------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "test_mode_tb"
+files    = ["tb/test_mode_tb.sv"]
+plusargs = ["+seed=1"]
+
+# --------------------------------------------------------------------------
 # Scan, added in the layout
 # --------------------------------------------------------------------------
 

@@ -232,6 +232,7 @@ class Operation:
     want_check:    object = None
     want_response: object = None
     applied:       bool = False
+    dropped:       bool = False
 
     def encode(self):
         value = word(self.cycle, 24) << 104
@@ -408,8 +409,8 @@ class Case:
     def control(self, name, value, cycle=None, **options):
         return self.write(CONTROL_BY_NAME[name].address, value, cycle, **options)
 
-    def commit(self, cycle=None, reinit=False, **options):
-        return self.write(COMMIT, int(reinit), cycle, **options)
+    def commit(self, cycle=None, reinit=False, data=None, **options):
+        return self.write(COMMIT, int(reinit) if data is None else data, cycle, **options)
 
     def commit_at_sample(self, n, reinit=False, segment=0):
         """Commit whose first sample is n; sample n must follow a gap of at least one cycle."""
@@ -506,7 +507,7 @@ class Case:
 
         for operation in self.operations:
             if operation.kind == WRITE and operation.address & 0xFFC == COMMIT and operation.response == OKAY:
-                assert operation.applied, (self.name, "commit never used", operation.cycle)
+                assert operation.applied or operation.dropped, (self.name, "commit never used", operation.cycle)
         for operation in self.operations:
             if operation.kind == READ and operation.want_check is True:
                 assert operation.check, (self.name, "read data ambiguous", hex(operation.address), operation.cycle)
@@ -544,14 +545,16 @@ class Case:
     def evaluate_write(self, operation, cycle):
         address = operation.address & 0xFFC
         if address == COMMIT:
-            assert operation.wstrb == 0xF
             if self.slave_sees_core_reset(cycle):
                 operation.response = SLVERR
                 return None
             operation.response = OKAY
             apply = cycle + COMMIT_APPLY_CYCLES
-            assert not self.in_core_reset(apply), (self.name, "commit lands in a core reset")
-            return (apply, self.settings_from_control(), operation.data & 1, operation, self.segment_at(cycle))
+            if self.in_core_reset(apply):
+                operation.dropped = True
+                return None
+            reinit = operation.data & operation.wstrb & 1
+            return (apply, self.settings_from_control(), reinit, operation, self.segment_at(cycle))
 
         register = CONTROL_BY_ADDRESS.get(address)
         if register is None:
@@ -840,6 +843,47 @@ def case_steering():
     return case
 
 
+# steer_off: odd amplitude in force when steering is switched off
+STEER_OFF_DECISIONS = ["reference", "revert", "revert", "off"]
+STEER_OFF_AMP_STEP  = 45
+
+
+def case_steer_off():
+    case = Case("steer_off", 1111)
+    start = case.setup({"CTRL": 1, **ALIGNED, "PHASE_STEP": 0, "AMP_STEP": STEER_OFF_AMP_STEP, "LMS_SHIFT": 1,
+                        "QAM_ORDER": 1})
+    windows = len(STEER_OFF_DECISIONS)
+    count = windows * model.WINDOW_PERIOD + 200
+    case.place_samples(start, bursty_gaps(case.rng, count, 0.05, 4))
+
+    # window 2 moves A up by an odd step, and window 3 ends with steering off
+    for window in range(windows):
+        if window == windows - 1:
+            case.control("CTRL", 0, case.near(window * model.WINDOW_PERIOD + 1000))
+            case.commit()
+        case.read_window_registers(window, [WEIGHT, WEIGHT_IQ, WINDOWS])
+
+    case.finish()
+
+    # Every window holds the same data, and the 64 samples between windows
+    # are zero, so windows differ only by weight. A zero phase step leaves
+    # the weight as it is, so the first two trials are equal and reverted.
+    paths = standard_channel()
+    transmitter = Transmitter(random.Random(case.rng.getrandbits(32)), lambda m: 1, model.WINDOW_PERIOD // 2)
+    main, diversity = make_signal(random.Random(case.rng.getrandbits(32)), len(case.present), transmitter,
+                                  lambda n: paths, NOISE, noise_period=model.WINDOW_PERIOD)
+    for n in range(len(case.present)):
+        if n % model.WINDOW_PERIOD >= model.WINDOW_SAMPLES:
+            main[n] = diversity[n] = (0, 0)
+    case.evaluate(main, diversity)
+
+    results = case.models[0].windows
+    assert [window.decision for window in results] == STEER_OFF_DECISIONS
+    assert results[0].dispersion == results[1].dispersion == results[2].dispersion
+    assert results[3].amplitude == model.AMPLITUDE_UNITY + STEER_OFF_AMP_STEP
+    return case
+
+
 def case_qam():
     case = Case("qam", 404)
     start = case.setup({**ALIGNED, "LMS_SHIFT": 1})
@@ -900,15 +944,20 @@ def case_core_reset():
     start = case.setup({"CTRL": 1, **ALIGNED, "PHASE_STEP": 8, "LMS_SHIFT": 1, "QAM_ORDER": 1})
     gaps = bursty_gaps(case.rng, 3000, 0.08, 4)
     low_sample = 2300
-    for n in range(low_sample + 30, low_sample + 120):
+    for n in range(low_sample - 10, low_sample + 120):
         gaps[n] = 0
     case.place_samples(start, gaps)
 
     case.read_window_registers(0, [POWER_0, WINDOWS, WEIGHT])
 
+    # br_valid stays high across both reset edges
     low = case.near(low_sample)
     high = low + 60
     case.core_reset(low, high)
+
+    # A + 4 falls in the reset, so the commit answers OKAY and is dropped. Its
+    # QAM_ORDER of 1 would otherwise replace the 2 written during the reset.
+    case.commit(low, response=OKAY)
 
     # during the reset: status and commit refused, control writes kept
     case.read(WINDOWS, low + 10, response=SLVERR)
@@ -933,7 +982,7 @@ def case_core_reset():
 def case_axi_reset():
     case = Case("axi_reset", 707)
     start = case.setup({**ALIGNED, "LMS_SHIFT": 1, "QAM_ORDER": 1})
-    case.place_samples(start, bursty_gaps(case.rng, 1450, 0.10, 4))
+    case.place_samples(start, bursty_gaps(case.rng, 1700, 0.10, 4))
 
     # written but never committed, so the AXI reset throws them away
     case.control("MAIN_GAIN", 900, case.near(300))
@@ -953,8 +1002,17 @@ def case_axi_reset():
     case.commit()
     case.read(CONTROL_BY_NAME["LMS_SHIFT"].address)
 
+    # AXI reset, then core reset: the core takes the control registers' reset values
+    low = case.near(1150)
+    case.axi_reset(low, low + 20)
+    low = case.near(1250)
+    case.core_reset(low, low + 30)
+
     case.finish()
     case.evaluate(*standard_signal(case, lambda m: 1))
+
+    before, after = (core.settings[-1] for core in case.models)
+    assert before.delay_div == LEAD_SAMPLES and after == model.Settings()
     return case
 
 
@@ -1036,19 +1094,22 @@ def case_axi():
 def case_reinit():
     case = Case("reinit", 909)
     start = case.setup({**ALIGNED, "LMS_SHIFT": 1})
-    gaps = bursty_gaps(case.rng, 1800, 0.08, 4)
+    gaps = bursty_gaps(case.rng, 2000, 0.08, 4)
 
     # Stops around two REINIT samples: with frozen taps at sample 1000, and
     # at sample 1600 under a main gain so high that every update shows in h.
+    # A third REINIT comes with the second sample of a symbol (1801), after a
+    # commit whose REINIT bit has no strobe.
     frozen_reinit = 1000
     fast_reinit = 1600
+    late_reinit = 1801
     frozen_stops = [frozen_reinit + TAP_LATENCY - 1, frozen_reinit + TAP_LATENCY]
     fast_stops = [fast_reinit + TAP_LATENCY + offset for offset in (7, 9, 10)]
     stops = [600, 900] + frozen_stops + [1200, 1500] + fast_stops
     for stop in stops:
         gaps[stop + 1] = 80
-    gaps[frozen_reinit] = max(gaps[frozen_reinit], 1)
-    gaps[fast_reinit] = max(gaps[fast_reinit], 1)
+    for sample in (frozen_reinit, fast_reinit, late_reinit):
+        gaps[sample] = max(gaps[sample], 1)
     case.place_samples(start, gaps)
 
     def read_taps_at_stop(stop):
@@ -1070,12 +1131,20 @@ def case_reinit():
     case.commit_at_sample(fast_reinit, reinit=True)
     for stop in fast_stops:
         read_taps_at_stop(stop)
+    unstrobed = case.commit(case.near(1720), data=1, wstrb=0xE)
+    case.commit_at_sample(late_reinit, reinit=True)
 
     case.finish()
     case.evaluate(*standard_signal(case, lambda m: 0))
 
-    # a tap latency one step off, or an update kept across REINIT, changes some reads
+    # both late commits meet adapted taps, so a REINIT taken or lost shows in the symbols
     core = case.models[0]
+    initial = [model.used_tap(tap) for tap in model.initial_taps(EQ_TAPS)]
+    assert core.reinit_symbols[-2:] == [fast_reinit // 2, (late_reinit + 1) // 2], core.reinit_symbols
+    assert core.used_taps((unstrobed.commit_index + 1) // 2) != initial
+    assert core.used_taps((late_reinit + 1) // 2 - 1) != initial
+
+    # a tap latency one step off, or an update kept across REINIT, changes some reads
     for stops_near in (frozen_stops, fast_stops):
         for latency in (TAP_LATENCY - 1, TAP_LATENCY + 1):
             assert any(tap_words(core, stop + 1, latency) != tap_words(core, stop + 1) for stop in stops_near)
@@ -1103,8 +1172,8 @@ def case_fill():
     return case
 
 
-CASES = [case_workload, case_gaps, case_steering, case_qam, case_delays, case_core_reset, case_axi_reset,
-         case_axi, case_reinit, case_fill]
+CASES = [case_workload, case_gaps, case_steering, case_steer_off, case_qam, case_delays, case_core_reset,
+         case_axi_reset, case_axi, case_reinit, case_fill]
 
 
 # --------------------------------------------------------------------------
