@@ -55,6 +55,7 @@ synth: $(SYNTH_NETLIST)
 # --------------------------------------------------------------------------
 
 -include flow/stages.mk
+-include flow/views.mk
 
 # --------------------------------------------------------------------------
 # Equivalence
@@ -79,7 +80,7 @@ equiv: $(EQUIV_DIR)/equivalent
 # --------------------------------------------------------------------------
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-CI_CHECKS      := lock,design,bench,mutants
+CI_CHECKS      := lock,design,bench,coverage,mutants
 
 .PHONY: signoff-function signoff-early equiv-placed ci
 
@@ -96,6 +97,22 @@ equiv-placed: $(FLOW_DIR)/placed.v
 ci:
 	scripts/ci_steps.sh signoff-function flow-place flow-check equiv-placed signoff-early
 
+# The whole sign-off from the netlist to the GDS, then the project's own
+# checks of what the sign-off does not measure.
+.PHONY: signoff signoff-run scan-flush-final flow-check-final
+
+signoff-run: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+
+scan-flush-final: $(FLOW_DIR)/final.v
+	$(MAKE) scan-flush SCAN_NETLIST=$(FLOW_DIR)/final.v
+
+flow-check-final: $(FLOW_DIR)/final.def
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/final.def
+
+signoff:
+	scripts/ci_steps.sh signoff-run scan-flush-final four-state flow-check-final clock-report broadcast-table views
+
 # --------------------------------------------------------------------------
 # Help
 # --------------------------------------------------------------------------
@@ -106,7 +123,12 @@ help:
 	@echo "make flow-place    layout through placement into $(FLOW_DIR)"
 	@echo "make flow-check    floorplan and scan targets on the placed design"
 	@echo "make flow-picture  doc/layout_placed.png"
+	@echo "make flow-final    layout to the GDS: clock tree, route, ECO, finish"
+	@echo "make views         hand-off views into build/views"
+	@echo "make clock-report  skew and insertion delay per clock and corner"
+	@echo "make broadcast-table  doc/broadcast_table.rst"
 	@echo "make ci            the checks of continuous integration"
+	@echo "make signoff       the whole sign-off and the project's own checks"
 	@echo "make help     this list"
 	@echo
 	@echo "A stage reruns when the sums of its inputs and settings change (STAGE/inputs.sum)."

@@ -121,11 +121,12 @@ foreach row [$block getRows] {
 # Nothing of the block may stand in the notch, where the modem top places
 # the demapper. It gets a hard placement blockage and an obstruction on every
 # layer up to the block's supply layer. TopMetal2 stays free, because it
-# belongs to the top over the whole block. The obstructions start one track
-# inside the notch, so that the pins on its edge keep their spacing.
+# belongs to the top over the whole block. The obstructions start one
+# minimum spacing inside the notch, so that the pins on its edge keep their
+# spacing and no wire runs on the track along the edge, half in the notch.
 set notch [list [dbu $notch_x] [dbu $notch_y] [dbu $die_width] [dbu $die_height]]
 odb::dbBlockage_create $block {*}$notch
-set skin [dbu $track_y]
+set skin [dbu $notch_skin]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
   odb::dbObstruction_create $block [[$db getTech] findLayer $layer] \
     [expr {[dbu $notch_x] + $skin}] [expr {[dbu $notch_y] + $skin}] [dbu $die_width] [dbu $die_height]

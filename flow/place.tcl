@@ -172,7 +172,7 @@ proc buffer_tree {net loads pin level} {
     set group  [lrange $loads $first [expr {$first + 7}]]
     set name   "scan_enable_${level}_[expr {$first / 8}]"
     set buffer [odb::dbInst_create $::block $master $name]
-    set output [odb::dbNet_create $::block $name]
+    set output [odb::dbNet_create $::block "${name}_net"]
     [$buffer findITerm X] connect $output
     set x 0
     set y 0
@@ -217,6 +217,16 @@ foreach inst $buffers {
   odb::dbNet_destroy $output
 }
 buffer_tree $scan_enable $loads SCE 0
+
+# --------------------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------------------
+
+# Every port that switches meets a buffer of its own. buffer_ports leaves
+# out clock inputs, so the AXI clock gets its buffer ahead of the test
+# clock mux by hand. The core clock meets the root buffer of its tree.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+insert_buffer -net s_axi_aclk -buffer_cell $port_buffer -buffer_name axi_clock_port -net_name axi_clock_port
 
 # --------------------------------------------------------------------------
 # Repair and legalization

@@ -26,6 +26,10 @@ set cell_lef        $platform_dir/lef/sg13g2_stdcell.lef
 set sram_lef        $kit_dir/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 set cell_lib_slow   $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_lib_slow   $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+set cell_lib_fast   $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_lib_fast   $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+set rc_rules        $platform_dir/IHP_rcx_patterns.rules
+set rc_estimates    $platform_dir/setRC.tcl
 set sram_pattern    RM_IHPSG13_2P_*
 set site            CoreSite
 set site_width      0.48
@@ -52,6 +56,7 @@ set utilization_tol 0.01
 set aspect_ratio    1.6
 set notch_width     0.40
 set notch_height    0.45
+set notch_skin      0.21
 set core_margin_x   3.84
 set core_margin_y   3.78
 
@@ -73,6 +78,7 @@ set south_pin_layer Metal2
 set west_pin_pitch  2.1
 set notch_pin_pitch 2.1
 set south_pin_pitch 4.8
+set port_buffer     sg13g2_buf_4
 
 # side of each port group, by name prefix
 set pin_sides {
@@ -97,6 +103,35 @@ set chain_balance   0.10
 set async_inputs    {rst_n s_axi_aresetn}
 
 # --------------------------------------------------------------------------
+# Clock tree and repair
+# --------------------------------------------------------------------------
+
+# The kit's Liberty limits every pin, clock pins too, to a fanout of 8.
+# Port registers must stay within 150 ps of their clock's mean arrival,
+# which bounds the skew of the whole tree.
+set clock_fanout    8
+set clock_max_skew  0.15
+set clock_cells     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set setup_margin    0.10
+set hold_margin     0.10
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+# Capacity kept back per layer in global routing, so that Metal2 stays
+# open for pin access in detailed routing.
+set layer_adjustments {
+  Metal2            0.60
+  Metal3            0.50
+  Metal4            0.15
+  Metal5            0.15
+}
+set antenna_diode   sg13g2_antennanp
+set antenna_margin  10
+set fill_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# --------------------------------------------------------------------------
 # Design loading
 # --------------------------------------------------------------------------
 
@@ -109,4 +144,39 @@ proc load_stage {name} {
   read_libraries
   read_db $::flow_dir/$name.odb
   read_sdc $::sdc_file
+}
+
+# The slow corner times setup and the fast one hold, each with its own
+# SRAM view. After the clock tree the SDC is read with the tree built, so
+# that its port budgets count from the registers' mean clock arrival.
+# Wire estimates take the platform's values, which are fitted to the
+# extraction rules, because the LEF's give about half the capacitance.
+proc load_stage_corners {name {tree_built 1}} {
+  define_corners slow fast
+  read_liberty -corner slow $::cell_lib_slow
+  read_liberty -corner slow $::sram_lib_slow
+  read_liberty -corner fast $::cell_lib_fast
+  read_liberty -corner fast $::sram_lib_fast
+  read_db $::flow_dir/$name.odb
+  set ::clock_tree_built $tree_built
+  read_sdc $::sdc_file
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  set_routing_layers -signal $::signal_layers -clock $::signal_layers
+  source $::rc_estimates
+  set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp}
+}
+
+# setup and hold slack at each corner, and the worst paths to a file
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    puts [format "timing %s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $stage $corner \
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+    report_checks -path_delay max -scenes $corner -group_path_count 3 -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 3 > $::flow_dir/${stage}_${corner}_setup.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 3 -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 3 > $::flow_dir/${stage}_${corner}_hold.rpt
+  }
 }

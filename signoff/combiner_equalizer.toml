@@ -62,3 +62,10 @@ scheme = "other"
 from   = ["rst_n", "s_axi_aresetn"]
 modes  = ["shift"]
 reason = "test mode bypasses the synchronizers, so the pins reset the registers directly"
+
+# --------------------------------------------------------------------------
+# Decks
+# --------------------------------------------------------------------------
+
+[decks]
+extra_rules = false
