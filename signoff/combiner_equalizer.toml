@@ -64,6 +64,28 @@ modes  = ["shift"]
 reason = "test mode bypasses the synchronizers, so the pins reset the registers directly"
 
 # --------------------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY and SLVERR, so bit 0 of each response is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
+  "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]",
+  "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]",
+  "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+  "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+  "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+  "s_axi_wstrb[2]", "s_axi_wstrb[3]",
+]
+reason = "addresses are of words, so bits 1:0 are ignored; no register is wider than 12 bits, so write data above bit 11 and the strobes of bytes 2 and 3 are never used"
+
+# --------------------------------------------------------------------------
 # Decks
 # --------------------------------------------------------------------------
 
