@@ -9,7 +9,7 @@ import re
 import sys
 
 SCAN_FLOP   = re.compile(r"sg13g2_sdfrbpq?_\d+$")
-BUFFER      = re.compile(r"sg13g2_buf_\d+$")
+BUFFER      = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_\d+)$")
 INVERTER    = re.compile(r"sg13g2_inv_\d+$")
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
 SCAN_INPUT  = "SCD"
