@@ -60,6 +60,16 @@ decided something.
      - \-
      - 52.5 % at floorplan, 54.9 % placed
      - ``02_first_placement.rst``
+   * - R04
+     - 7f34941
+     - sign-off, SIGNOFF PASS
+     - +0.526
+     - 0.00
+     - +0.100, fast corner
+     - 0
+     - 0
+     - 604,611 um2 of cells, 53.6 % of the core
+     - ``03_first_signoff.rst``
 
 WNS of a synthesis is its own estimate of the layout, not a timing report.
 Overflow at placement comes from a trial global route. Hold before the
