@@ -34,19 +34,19 @@ The findings are listed below in the order they were raised.
      - Covered by
    * - R1
      - A slave with registered-only inputs, with BREADY held high, drops BVALID one edge late and sends a second B (the same for a stale second R beat).
-     - high s
-     - AXI handshake terms may pass logic into the lave's state registers; the no-logic rule        p holds only for ``br_*`` and ``eq_*``.
-     - bench ``axi``: one B per write and one R er read, with ready held high and toggled
+     - high
+     - AXI handshake terms may pass logic into the slave's state registers; the no-logic rule holds only for ``br_*`` and ``eq_*``.
+     - bench ``axi``: one B per write and one R per read, with ready held high and toggled
    * - R2
      - A symbol-rate register fed by the every-step sample delay line would be timed at 15 ns but has 7.5 ns in silicon.
-     - high l
-     - A two-cycle path only between registers that all oad on one once-per-symbol enable.               n
-     - sign-off ``exceptions``; the design uses o multicycle path, so every path is timed in one cycle
+     - high
+     - A two-cycle path only between registers that all load on one once-per-symbol enable.
+     - sign-off ``exceptions``; the design uses no multicycle path, so every path is timed in one cycle
    * - R3
      - Steering compared a trial with a rejected trial after a revert; undo by the opposite move walked the weight at an amplitude limit; a step-size write during the computation landed in some gap patterns only.
-     - high f s
-     - Reference from the window of the weight in orce; revert restores the saved pair; step       a izes captured at the window end.                 i
-     - bench ``steering``: revert sequence, mplitude at its limit, step-size commit n the window-end interval under gaps
+     - high
+     - Reference from the window of the weight in force; revert restores the saved pair; step sizes captured at the window end.
+     - bench ``steering``: revert sequence, amplitude at its limit, step-size commit in the window-end interval under gaps
    * - R4
      - Step-gated input registers lose samples, and a step-gated ``eq_valid`` stays high through a gap.
      - medium
@@ -54,29 +54,29 @@ The findings are listed below in the order they were raised.
      - bench ``gaps``: every ``eq_valid`` pulse matched to one model symbol
    * - R5
      - Bulk and fractional delay written apart change at different samples (10 + 255/256 to 11 + 0/256 passes 11 + 255/256).
-     - medium a
-     - Control registers with one commit that applies ll settings at one sample.                       1
-     - bench ``delays``: 10 + 255/256 to 1 + 0/256 in traffic, bit-exact
+     - medium
+     - Control registers with one commit that applies all settings at one sample.
+     - bench ``delays``: 10 + 255/256 to 11 + 0/256 in traffic, bit-exact
    * - R6
      - Settings applied to every stage at once mix old and new in one sample (delay 0 to 1 reads the address being written).
-     - high s
-     - Settings travel with their sample; the bypass elect travels with its read.                     0
-     - bench ``delays``: 0 to 1, 1 to 0, 511 to , FRAC 0 to 255 and back
+     - high
+     - Settings travel with their sample; the bypass select travels with its read.
+     - bench ``delays``: 0 to 1, 1 to 0, 511 to 0, FRAC 0 to 255 and back
    * - R7
      - An asynchronous reset assertion changes registers that the other domain or the demapper samples between edges.
-     - medium d
-     - Reset asserted and released through each omain's synchronizer.                            b
-     - sign-off ``crossings`` (reset scheme); ench ``core_reset`` and ``axi_reset``
+     - medium
+     - Reset asserted and released through each domain's synchronizer.
+     - sign-off ``crossings`` (reset scheme); bench ``core_reset`` and ``axi_reset``
    * - R8
      - A core reset cleared the applied settings while the control registers kept theirs.
      - medium
-     - Settings in force reload from the control        b registers during a core reset; commits specified for back-to-back and in-reset cases.
-     - ench ``core_reset`` and ``axi``
+     - Settings in force reload from the control registers during a core reset; commits specified for back-to-back and in-reset cases.
+     - bench ``core_reset`` and ``axi``
    * - R9
      - ``s_axi_aclk`` arrives after ``clk``, so core-to-AXI hold repaired with both at 0 fails in silicon.
      - medium
      - Arrival window in the integration notes and in the SDC as source latency.
-     - sign-off timing at both corners with the window in ``constraints/func.sdc``
+     - sign-off timing at both corners with the window in ``constraints/func.sdc``, passed in R04
    * - R10
      - A full complex multiplier per tap for filter and update gives 40,000 to 53,000 cells at 6 taps.
      - high
@@ -86,22 +86,22 @@ The findings are listed below in the order they were raised.
      - At 14 um2 a cell the box starts near 67 %, not 52 %.
      - medium
      - Planning figures of 63.5 um2 a scan flop and 11 um2 a cell; outline from measured area.
-     - ``scripts/check_floorplan.py`` on the placed design
+     - utilization check of ``scripts/check_floorplan.py`` on the placed and final DEF, passed in R04
    * - R12
      - The strip east of the SRAM column cannot hold the interpolator and combiner.
      - medium
      - Farrow and combiner along the column into the bottom bar; regions sized from unit areas.
-     - floorplan from unit areas; picture and congestion at placement (``runs/``)
+     - placement regions from unit areas, and the final route of R04 with 0 violations and no gcell edge short of tracks
    * - R13
      - With the top's divider running in shift, AXI registers shift on every second pulse and the flush fails.
      - medium
-     - A test clock mux feeds the AXI domain from       s ``clk`` in test mode.
-     - can shift simulation through every chain (not yet run)
+     - A test clock mux feeds the AXI domain from ``clk`` in test mode.
+     - scan shift simulation through every chain of the final netlist (``make scan-flush-final``, 466 to 467 flops a chain), passed
    * - R14
      - Port budgets left out the flop setup time.
      - low
      - Budgets stated net of 0.3 ns setup.
-     - sign-off ``slack`` on the port paths (not yet run on a routed design)
+     - sign-off ``slack`` on the port paths, passed in R04
    * - R15
      - Normalizing dispersion by total power changes which moves are kept.
      - medium

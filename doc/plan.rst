@@ -39,20 +39,21 @@ gaps in ``br_valid``. One symbol leaves per two accepted samples, which is
 Measured figures in this document name one of the runs below. Every other
 figure is planned or derived in the text.
 
-===============================  ==========================================================
-Run                              Content
-===============================  ==========================================================
-first synthesis                  synthesis of the RTL at EQ_TAPS = 4 at the slow corner
-                                 (``make synth``), with cell counts by unit
-trial netlist                    the netlist of the first synthesis
-placed run of the trial netlist  the trial netlist through floorplan, scan insertion, power
-                                 grid and placement (``make flow-place``), with ideal clocks
-                                 and placement parasitics
-equalizer trials                 synthesis of ``lms_equalizer`` alone at 4, 6, 8 and 10 taps
-6-tap trial                      synthesis of the block at EQ_TAPS = 6
-grid solver trial                static IR solution on an earlier placement of a trial
-                                 netlist, typical library at 1.2 V
-===============================  ==========================================================
+=====================================  ==========================================================
+Run                                    Content
+=====================================  ==========================================================
+first synthesis (R02)                  synthesis of the RTL at EQ_TAPS = 4 at the slow corner
+                                       (``make synth``), with cell counts by unit
+trial netlist                          the netlist of the first synthesis
+placed run of the trial netlist (R03)  the trial netlist through floorplan, scan insertion, power
+                                       grid and placement (``make flow-place``), with ideal clocks
+                                       and placement parasitics
+final run (R04)                        the trial netlist through clock tree, routing and repair to
+                                       the GDS (``make flow-final``), the hand-off views
+                                       (``make views``) and the sign-off, which passed
+equalizer trials                       synthesis of ``lms_equalizer`` alone at 4, 6, 8 and 10 taps
+6-tap trial (R01)                      synthesis of the block at EQ_TAPS = 6
+=====================================  ==========================================================
 
 2 Units and data flow
 =====================
@@ -212,9 +213,13 @@ after derate and setup. The read data are therefore registered at the macro
 edge with no logic in front, and the read registers stand in the channel
 next to the DOUT pins. The write port asks for up to 1.03 ns of hold on its
 data inputs and 0.85 ns on its addresses (slow library), which hold repair
-after the clock tree must cover. With ideal clocks the placed run of the
-trial netlist still shows -0.55 ns of hold slack on A_DIN[0] of a main
-SRAM.
+after the clock tree must cover.
+
+Hold is repaired after the clock tree, after global routing and once more
+on the routed layout, each time to a margin of 0.1 ns at both corners and
+across the axi_clk window. This margin, held against the SRAMs' long hold
+times and against capture up to 0.6 ns late in axi_clk, takes about 1,100
+hold buffers (1,137 in the final layout of R04).
 
 The axi_clk window moves setup and hold in opposite directions. A path from
 core_clk to axi_clk has its least setup time when ``s_axi_aclk`` arrives
@@ -228,19 +233,32 @@ one cycle. Across the L these wires run round the SRAM column and the notch
 for up to 2.2 mm (planned). In the placed run of the trial netlist the
 copies stand between 12 and 1,022 um east of the west edge, near the gates
 that they enable, and the farthest is 1.41 mm (Manhattan) from the
-``br_valid`` pin.
+``br_valid`` pin. In R04 the valid broadcast keeps 4.665 ns of setup slack
+at the slow corner (broadcast slack and fanout, section 2).
 
 The error register is copied into EQ_TAPS / 2 operand registers, one for
 each complex update multiplier, on the next step. Each copy feeds the four
 real multipliers of its tap pair, 2 x EQ_TAPS real multipliers in all
 (8 at EQ_TAPS = 4). Each hop takes one cycle, the first with wire alone
-and the second with the multiply.
+and the second with the multiply. In R04 the hop through the multipliers
+keeps 0.757 ns of setup slack at the slow corner.
 
-The placed run of the trial netlist meets every setup budget with a worst
-slack of +1.16 ns (func, slow corner). The figure is an estimate, since the
-clocks are ideal and the parasitics come from placement. The scan flop's
-library setup at the slews of that run is 0.37 to 0.39 ns, which takes up
-to 0.09 ns more from each budget than planned.
+The sign-off of R04 times the final layout with its own extraction, in
+both modes and at the slow, typical and fast corners, and every path
+meets its budget. Its main timing figures are listed below.
+
+=============  =========  ==========================================================
+Figure         Value      Where
+=============  =========  ==========================================================
+setup slack    +0.526 ns  slow corner, ``s_axi_araddr[2]`` to
+                          ``u_axi.s_axi_rdata[12]``
+hold slack     +0.100 ns  fast corner, ``u_input.sample_main[16]`` to the scan input
+                          of ``u_delay_main.bypass_sample_1[0]``
+clock latency  1.361 ns   mean arrival of core_clk at the slow corner
+clock skew     0.183 ns   sign-off figure
+port skew      0.117 ns   largest offset of a port register from the mean arrival of
+                          its clock
+=============  =========  ==========================================================
 
 5 Sizing
 ========
@@ -248,8 +266,8 @@ to 0.09 ns more from each budget than planned.
 The equalizer's tap count moves the size most. It may be set from 4 to 10
 after trial synthesis, and it is set to the value whose cell count lies
 nearest the planned 32,000. The first synthesis at EQ_TAPS = 4 gives
-36,556 cells, and the 6-tap trial gave 43,591, so EQ_TAPS = 4. Every tap
-serves the equalizer.
+36,556 cells, and the 6-tap trial (run R01) gave 43,591 cells, so
+EQ_TAPS = 4. Every tap serves the equalizer.
 
 The cost of a tap is shown by the equalizer trials below.
 
@@ -291,9 +309,9 @@ total               36,556  3,735      492,185     4
 ==================  ======  =========  ==========  ======
 
 The unit counts leave out the netlist's 533 buffers and 2 tie cells, so the
-trial netlist holds 37,091 standard cells. The placed run of the trial
-netlist holds 39,938, after repair buffers, tie cells for constant inputs
-and the scan enable tree.
+trial netlist holds 37,091 standard cells. The final layout of R04 places
+42,900 without fill, after the scan enable tree, tie cells for constant
+inputs, the clock tree, and the repair and hold buffers.
 
 6 Floorplan
 ===========
@@ -307,9 +325,9 @@ is the standard-cell area at 52% utilization plus the SRAMs with their
 halos. The cell area counts every flop at the area of its scan twin,
 because the scan swap follows the floorplan.
 
-The outline is derived below. Figures come from the floorplan stage of the
-placed run of the trial netlist, and the targets from
-``flow/settings.tcl``.
+The outline is derived below. Figures come from the floorplan stage of R04,
+which gives the same outline as the placed run of the trial netlist, and
+the targets from ``flow/settings.tcl``.
 
 =====================================================  =======================================
 Step                                                   Value
@@ -324,9 +342,12 @@ die, with margins of 3.84 and 3.78 um                  1,726.08 x 1,081.08 um
 notch, from (1,035.84, 593.46) to the die corner       690.24 x 487.62 um
 drawn L                                                1,529,456 um2, 82.0% of the die box
 rows after the notch and SRAM cuts                     1,048,799 um2
-utilization of the rows                                52.5% at floorplan, 52.5% after
-                                                       placement and repair
+utilization of the rows                                52.5% at floorplan, 57.6% in the
+                                                       final layout of R04, fill excluded
 =====================================================  =======================================
+
+The sign-off counts the cells of R04 without fill and the SRAMs against
+the whole core box, notch included, and gives 53.6% of the core.
 
 The planning figures of 63.5 um2 a scan flop and 11 um2 for each other
 cell gave 0.56 mm2 of cells and a box near 1,730 by 1,080 um, within 0.3%
@@ -359,10 +380,10 @@ In a pair the lower SRAM is mirrored (MX, pins up) and the upper one is not
 The halos take 10 um from each side, which leaves 40.48 um of rows for the
 write data, addresses and read registers. During global placement a region
 over each channel holds the cells on that pair's SRAM pins (193 and 195
-cells in the placed run of the trial netlist, 26% of the channel) and keeps
-other cells out. The backs of the two pairs meet across two halos.
+cells in R04, 26% of the channel) and keeps other cells out. The backs of
+the two pairs meet across two halos.
 
-The SRAM positions in the placed run of the trial netlist are listed below.
+The SRAM positions in R04 are listed below.
 
 ==================================  ======  ==========  ==============  ==============
 Instance                            Pair    Orient      y from (um)     y to (um)
@@ -436,11 +457,17 @@ whole L                          VDD, VSS                       TopMetal1  50 um
 Signals and clocks route on Metal1 to Metal5. TopMetal1 carries the supply
 stripes, and TopMetal2 belongs to the top. The SRAMs block Metal1 to Metal4,
 so the step and error wires that pass the column or the notch run in the
-channels or on Metal5 between the supply straps. The trial global route of
-the placed run of the trial netlist uses 16% of the Metal1 to Metal5
-resources with no overflow left. Its tightest spot is at the south-west
-corner of the SRAM column, at 117% of what detailed routing can fill, and
-0.2% of the die is above 100%.
+channels or on Metal5 between the supply straps.
+
+In R04 the router lays 1.75 m of wire on Metal1 to Metal5, 0.68 m of it on
+Metal3, with 313,608 vias, and ends with 0 violations. Its global route
+leaves no gcell edge short of tracks. It takes one or two tracks of the
+capacity that the layer adjustments of ``flow/settings.tcl`` hold back for
+pin access on 40 edges, nearly all at the west edge beside the lower main
+SRAM, and its tightest spot, at the south-west corner of the SRAM column,
+reaches 89% of what detailed routing can fill. Sign-off finds 0 DRC errors
+and a clean LVS on the GDS. It checks the SRAMs as black boxes, and runs
+neither the kit's extra rules nor the density rules.
 
 6.7 Power grid
 --------------
@@ -466,8 +493,8 @@ straps of each net across it in either orientation.
 
 The limit is a static drop of 3% on each rail, counted from the TopMetal1
 pins at the typical corner, which is 36 mV of the 1.2 V supply. The grid is
-sized for a local density of 5 W/mm2 (planned), more than 20 times the
-0.22 W/mm2 average of the grid solver trial's power (0.337 W). Each
+sized for a local density of 5 W/mm2 (planned), more than 100 times the
+0.037 W/mm2 average of R04 (56.06 mW over the L). Each
 crossing then feeds 50 um of a rail that serves two rows (7.56 um), that is
 378 um2 and 1.58 mA. The drop is estimated below with the kit's LEF
 resistances.
@@ -483,19 +510,32 @@ Metal1 rail between two stripes     0.135 ohm/sq over 0.44 um, 31.5 uA/um over 5
 total per rail                                                                          14.8 mV
 ==================================  ==================================================  ========
 
-The hand estimate of about 15 mV is 1.2% of the supply and leaves 21 mV.
-Most of it sits in the via stacks, which is why the stripes are wide (more
-cuts) and close (short rails). The grid solver trial gave a worst drop of
-34.6 mV on VDD and 35.3 mV on VSS (2.9%), with sources on every TopMetal1
-node. That figure is an estimate from a trial netlist and an earlier grid.
-It is more than twice the hand estimate at a far lower average density,
-and its worst node was not located, so the cause of the difference is open.
-Sign-off solves the grid of the routed block.
+The hand estimate of about 15 mV at the planned density is 1.2% of the
+supply and leaves 21 mV. Most of it sits in the via stacks, which is why
+the stripes are wide (more cuts) and close (short rails).
 
-The IR-drop limit is split between the levels, because their drops add.
-The block is held to its 3% from its TopMetal1 pins. The drop of the top's
-TopMetal2 grid and supply network down to these pins is the top's part,
-and the integration notes give what the block's stripes add to it.
+Sign-off solves the static drop of the final layout of R04 with every
+TopMetal1 pin held at the supply. The worst drop is 0.515 mV on VSS and
+0.508 mV on VDD, 0.04% of the supply, both at clock buffers. The power
+behind it, 56.06 mW on the workload at the typical corner, is split below
+by kind and by group of cells. Glitch power is left out, because the
+activity comes from a simulation without cell delays.
+
+==========  =========  ===========  =========
+Kind        Power      Group        Power
+==========  =========  ===========  =========
+internal    39.0 mW    clock tree   8.1 mW
+switching   17.1 mW    registers    24.7 mW
+leakage     0.01 mW    logic        16.8 mW
+\-                     SRAMs        6.5 mW
+total       56.06 mW   total        56.06 mW
+==========  =========  ===========  =========
+
+The 3% limit is shared between the levels, because their drops add. The
+block's 0.515 mV counts from its TopMetal1 pins, and the drop of the top's
+TopMetal2 grid and supply network down to these pins adds to it, so almost
+all of the 3% is left to the top. The integration notes give what the
+block's stripes add between the top's straps.
 
 7 Test
 ======
@@ -506,8 +546,9 @@ before the power grid, and wires its scan enable. After global placement
 the flops are ordered along a path through horizontal bands of five rows,
 west to east and back, and cut into eight chains from ``scan_in[n]`` to
 ``scan_out[n]``. The chains may differ by at most 10%.
-In the placed run of the trial netlist the 3,735 flops form chains of 466
-and 467. A chain never ends on the first stage of a reset synchronizer.
+In the final netlist of R04 the 3,735 flops form chains of 466 and 467,
+and a shift simulation flushes every chain (``make scan-flush-final``). A
+chain never ends on the first stage of a reset synchronizer.
 ``scan_en`` reaches the flops through a tree of sg13g2_buf_4 with a fanout
 of at most eight, built along the same path.
 
