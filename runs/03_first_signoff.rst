@@ -86,7 +86,16 @@ without the kit's extra rules (``extra_rules = false``), as a release of
 over 10,000 cells does. IR drop was fed over every TopMetal1 pin of the
 block.
 
-5 Not checked
+5 Clean checkout
+================
+
+Run R05 repeated ``make signoff`` on a fresh clone of commit ``ad7af0f``,
+from the RTL to the GDS, in 16 min 17 s. It gave SIGNOFF PASS with the
+record check holding every figure within 2 % of R04, and the project's
+checks all passed: scan flush of the final netlist, four-state
+simulation, floorplan check, clock report, broadcast table and views.
+
+6 Not checked
 =============
 
 The hand-off Liberty and LEF were not checked against a top level, and the

@@ -70,6 +70,16 @@ decided something.
      - 0
      - 604,611 um2 of cells, 53.6 % of the core
      - ``03_first_signoff.rst``
+   * - R05
+     - ad7af0f, clean checkout
+     - ``make signoff``, SIGNOFF PASS
+     - +0.526
+     - 0.00
+     - +0.100, fast corner
+     - 0
+     - 0
+     - as R04, figures within the recorded 2 %
+     - ``03_first_signoff.rst``
 
 WNS of a synthesis is its own estimate of the layout, not a timing report.
 Overflow at placement comes from a trial global route. Hold before the

@@ -390,6 +390,8 @@ def check_utilization(layout, settings, macros, site_height, netlist, report):
             continue
         if component["placed"] is None:
             unplaced.append(name)
+        if fnmatch.fnmatch(component["master"], "sg13g2_fill_*"):
+            continue
         width, height = macros[component["master"]]["size"]
         placed_area += width * height
     if unplaced:
@@ -398,7 +400,7 @@ def check_utilization(layout, settings, macros, site_height, netlist, report):
     tolerance = setting(settings, "utilization_tol", float)
     utilization = netlist_area(netlist, settings, macros) / rows_area
     detail = (f"{utilization:.4f} of {rows_area:.0f} um2 of rows for the netlist with scan flops "
-              f"(target {target} +/- {tolerance}), {placed_area / rows_area:.4f} as placed")
+              f"(target {target} +/- {tolerance}), {placed_area / rows_area:.4f} as placed without fill")
     if abs(utilization - target) > tolerance:
         report.fail("utilization", detail)
     else:
