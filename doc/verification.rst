@@ -76,6 +76,8 @@ Check                       Content
 ``make broadcast-table``    slack and fanout of the valid and error broadcasts
 ``make equiv``              equivalence of a netlist with the RTL, scan held
                             off
+layout log check            each layout stage fails when its log shows an SDC
+                            object not found or an empty exception
 ==========================  ===================================================
 
 4 Known survivors

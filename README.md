@@ -15,7 +15,9 @@ handed to the modem top as GDS, LEF, Liberty, netlist, SPEF and SDC.
 
 The table below gives each target of the specification against the
 measured figure and the run that made it (`runs/runs.rst`). Run R04 is the
-whole sign-off of commit `7f34941`, which gave SIGNOFF PASS.
+whole sign-off of commit `7f34941`, which gave SIGNOFF PASS, and R05
+repeated `make signoff` from a clean checkout of `ad7af0f` with the same
+verdict and figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
