@@ -217,23 +217,31 @@ normalized spectrum, D / S, by cross-multiplication, so a move that only
 lowers the combined power is not taken for progress.
 
 The steering controller holds A and P, the saved pair As and Ps, the
-reference Dr and Sr, the flags have_ref and trial, and the move index mv
-(0: phase up, 1: phase down, 2: amplitude up, 3: amplitude down). After a
-core reset have_ref = trial = 0 and mv = 0.
+reference Dr and Sr, the flag have_ref and the move index mv (0: phase up,
+1: phase down, 2: amplitude up, 3: amplitude down). After a core reset
+have_ref = 0 and mv = 0.
 
 At the end of each window (the step of its last sample) the controller takes
 STEER_EN, PHASE_STEP and AMP_STEP as in force for that last sample, and:
 
-1. If STEER_EN is 0: have_ref = 0, trial = 0, and the weight stays.
-2. Else, if have_ref is 0: Dr = D, Sr = S, have_ref = 1, then move.
-3. Else, if trial is 1 and D x Sr < Dr x S: the trial is kept. Dr = D,
-   Sr = S, mv stays, then move.
-4. Else: the trial is reverted. A = As, P = Ps, mv = (mv + 1) mod 4. Dr and
-   Sr stay. Then move.
+1. If STEER_EN is 0: have_ref = 0, and the weight stays.
+2. Else, if have_ref is 0, the window measured the weight in force:
+   Dr = D, Sr = S, have_ref = 1, then move.
+3. Else the window measured a trial. If D x Sr < Dr x S, the trial is kept:
+   Dr = D, Sr = S, mv stays, then move.
+4. Else the trial is reverted: A = As, P = Ps, mv = (mv + 1) mod 4 and
+   have_ref = 0, and no move is made. The next window measures the restored
+   weight, which rule 2 then takes as the reference.
 
-A move saves As = A and Ps = P, sets trial = 1, and applies move mv:
+A move saves As = A and Ps = P and applies move mv:
 P = (P + PHASE_STEP) mod 1024, P = (P - PHASE_STEP) mod 1024,
 A = min(A + AMP_STEP, 4095) or A = max(A - AMP_STEP, 0).
+
+Each trial is therefore compared with the window just before it, which
+measured the weight that the trial started from. A change of channel
+between two windows can spoil only the one decision that spans it. A window
+without signal gives D = S = 0: no trial is kept against it, and the window
+after the revert measures again.
 
 The weight that results from the end of window j is used for combined
 samples from c[s_(j+1)] on, that is from the first sample of the next
@@ -298,6 +306,13 @@ update U_j with j < k0 is dropped, so symbols k0 to k0 + 4 use H_init. The
 REINIT of a commit that no sample uses (a second commit applies before any
 sample is accepted) has no effect.
 
+The unit centre tap is what lets the decision-directed update find the
+right gain. From zero taps every output would be small and decided as an
+inner level, and the update would settle where the inner levels are met on
+average, with the outer levels still decided as inner ones (a gain of 0.4
+for 16-QAM). From H_init a combined signal within the slicer's decision
+distance of the constellation is decided correctly from the start.
+
 The settings of the equalizer (QAM_ORDER, LMS_SHIFT, REINIT) for symbol k
 are those in force for sample 2k.
 
@@ -327,16 +342,17 @@ rst_n           From edge F + 1 until edge R + 1 the core is in reset. The
                 flight are lost. ``eq_valid`` is low. Samples presented at
                 edges up to R + 1 are dropped; the first sample accepted is
                 the first with ``br_valid`` high at edge R + 2 or later, and
-                it is sample 0. The control registers keep their values,
-                and the settings in force are loaded from them while the
-                core is in reset (section 9). Status reads and COMMIT
+                it is sample 0. The control registers and the committed
+                settings keep their values, and the settings in force are
+                loaded from the committed settings while the core is in
+                reset (section 9). Status reads and COMMIT
                 writes that reach the slave while the core is in reset
                 answer SLVERR. Other AXI traffic goes on.
 s_axi_aresetn   The AXI slave and the control registers return to their
                 reset values, and no AXI handshake completes while the AXI
                 domain is in reset (every READY and VALID output is low).
-                The settings in force in the core stay until the next
-                commit or core reset. The datapath goes on.
+                The committed settings and the settings in force stay
+                until the next commit. The datapath goes on.
 ==============  ===========================================================
 
 Let Fa be the first rising edge of ``s_axi_aclk`` at which
@@ -347,12 +363,18 @@ can reach the slave at edge Ra + 3. A
 master must hold its VALID outputs low while ``s_axi_aresetn`` is low, as
 AXI requires. An access that reaches the slave at edge Fa + 1 gets no
 response, and a control write there is undone by the reset. A COMMIT there
-applies the control registers' reset values.
+commits as usual and only its response is lost.
 
 For the AXI slave, an access *reaches the slave* at the rising edge of
 ``s_axi_aclk`` at which its address handshake completes, and for a write
 both the AW and the W handshake are complete. The core is taken to be in
 reset at that edge if it is one of the edges F + 2 to R + 1 of ``clk``.
+
+At an edge of ``s_axi_aclk`` at which the AXI domain is in reset and the
+core is taken to be in reset, both at once, the committed settings (section
+9) return to the control registers' reset values. Power-up asserts both
+resets, so the block then starts on those values. A reset of one domain
+alone never changes a setting.
 
 9 Commit and settings in force
 ==============================
@@ -360,7 +382,9 @@ reset at that edge if it is one of the edges F + 2 to R + 1 of ``clk``.
 The settings are DELAY_MAIN, DELAY_DIV, FRAC, MAIN_GAIN, CTRL.STEER_EN,
 PHASE_STEP, AMP_STEP, LMS_SHIFT and QAM_ORDER. A write changes only the
 control register. A write to COMMIT copies every control register into the
-settings in force in one transfer.
+*committed settings*, a copy in the AXI domain that only a commit writes,
+and from there into the settings in force in one transfer. A control write
+that is not committed never takes effect, whatever resets come between.
 
 Let A be the edge at which a COMMIT write reaches the slave. If the core is
 not in reset at A, the new settings apply to every sample accepted at edge
@@ -370,10 +394,10 @@ sees a mix of old and new settings. REINIT = 1 in the COMMIT data also
 reinitializes the taps at the first symbol whose first sample uses the new
 settings.
 
-While the core is in reset (edges F + 2 to R + 1) the settings in force are
-loaded from the control registers at every edge, so after a core reset the
-block uses the control registers as written at edges up to R. REINIT has no meaning there,
-since a core reset reinitializes the taps anyway.
+While the core is in reset (edges F + 2 to R + 1) the settings in force
+are loaded from the committed settings at every edge, so after a core reset
+the block uses the committed settings as they stand after edge R. REINIT
+has no meaning there, since a core reset reinitializes the taps anyway.
 
 The outcome where two requests meet:
 
@@ -384,14 +408,21 @@ Two commits at edges A1 < A2                Samples accepted from A1 + 4 to A2 +
                                             first set, from A2 + 4 on the second. If no
                                             sample is accepted in between, the first set is
                                             never used.
-Commit while the core is in reset           SLVERR, no effect. The settings are reloaded at
-                                            release anyway.
-Commit whose A + 4 falls in a core reset    The commit is dropped. The reset loads the
-                                            control registers as written up to R.
-Control write while the core is in reset    OKAY. The value is used from the release on.
+Commit while the core is in reset           SLVERR, no effect.
+Commit with A + 4 at F + 1 or later         OKAY. The committed settings hold it and the
+(a core reset begins before it applies)     reset loads them, so it is in force from the
+                                            first sample after the release. Its REINIT
+                                            has no further effect.
+Control write while the core is in reset    OKAY. The value is used from the next commit.
 Commit during an AXI reset                  Not possible: no handshake completes.
-AXI reset, then core reset                  The core loads the control registers' reset
-                                            values at the core reset.
+AXI reset, then core reset                  The core reloads the committed settings, which
+                                            the AXI reset kept, so the settings in force
+                                            before both resets stay.
+Both resets at once                         The committed settings return to the reset
+                                            values (section 8). The core takes them if
+                                            the first edge of the overlap is R or
+                                            earlier. An overlap of the one edge R + 1
+                                            reaches the core only at the next commit.
 Read and write of one register at the       The read returns the value before the write.
 same edge
 Read of a status register while it is       The read returns the value before or after the

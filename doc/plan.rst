@@ -94,7 +94,9 @@ the equalizer, whose output registers drive ``eq_*`` on the notch edge, and
 the detector, whose window powers drive the steering controller. The
 controller returns the new weight to the combiner for the first sample of
 the next window. Settings written over AXI take effect at a commit, which
-loads them into ``u_input`` as the settings in force. From there each
+copies them into the committed settings in ``u_axi`` and loads them into
+``u_input`` as the settings in force. A core reset reloads the committed
+settings, so uncommitted writes never take effect. From there each
 setting travels through a ``step_delay`` chain beside the samples it
 applies to.
 
