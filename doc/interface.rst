@@ -372,9 +372,11 @@ reset at that edge if it is one of the edges F + 2 to R + 1 of ``clk``.
 
 At an edge of ``s_axi_aclk`` at which the AXI domain is in reset and the
 core is taken to be in reset, both at once, the committed settings (section
-9) return to the control registers' reset values. Power-up asserts both
-resets, so the block then starts on those values. A reset of one domain
-alone never changes a setting.
+9) return to the control registers' reset values. The committed settings
+have no other reset, so at power-up both resets must be held low together,
+with both clocks running, for at least four cycles of ``s_axi_aclk``. The
+block then starts on the reset values. A reset of one domain alone never
+changes a setting.
 
 9 Commit and settings in force
 ==============================

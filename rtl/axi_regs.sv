@@ -37,7 +37,7 @@ module axi_regs
   output logic [1:0]            s_axi_rresp,
 
   // settings and commit
-  output settings_t             control,
+  output settings_t             committed,
   output logic                  commit_toggle,
   output logic                  commit_reinit,
 
@@ -119,6 +119,7 @@ module axi_regs
   logic        write_commit;
   logic        write_error;
   logic        write_accepted;
+  settings_t   control;
 
   assign address_handshake = s_axi_awvalid & s_axi_awready;
   assign data_handshake    = s_axi_wvalid & s_axi_wready;
@@ -215,6 +216,17 @@ module axi_regs
         OFFSET_QAM_ORDER:  control.qam_order  <= (write_data[1:0]  & write_mask[1:0])  | (control.qam_order  & ~write_mask[1:0]);
         default:           ;
       endcase
+    end
+  end
+
+  // The committed settings have no reset of their own. They return to the
+  // reset values only at an edge where both domains are in reset, so a
+  // reset of one domain alone keeps the settings in force.
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n && core_in_reset) begin
+      committed <= CONTROL_RESET;
+    end else if (write_accepted && write_commit) begin
+      committed <= control;
     end
   end
 

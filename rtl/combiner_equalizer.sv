@@ -102,7 +102,7 @@ module combiner_equalizer
   // Control interface
   // ------------------------------------------------------------------------
 
-  settings_t            control;
+  settings_t            committed;
   logic                 commit_toggle;
   logic                 commit_reinit;
 
@@ -145,7 +145,7 @@ module combiner_equalizer
     .s_axi_rready     (s_axi_rready),
     .s_axi_rdata      (s_axi_rdata),
     .s_axi_rresp      (s_axi_rresp),
-    .control          (control),
+    .committed        (committed),
     .commit_toggle    (commit_toggle),
     .commit_reinit    (commit_reinit),
     .power_0          (power_0),
@@ -183,7 +183,7 @@ module combiner_equalizer
     .br_main_q     (br_main_q),
     .br_div_i      (br_div_i),
     .br_div_q      (br_div_q),
-    .control       (control),
+    .committed     (committed),
     .commit_toggle (commit_toggle),
     .commit_reinit (commit_reinit),
     .step          (step),

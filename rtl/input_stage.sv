@@ -18,7 +18,7 @@ module input_stage
   input  logic [11:0]            br_div_i,
   input  logic [11:0]            br_div_q,
 
-  input  settings_t              control,
+  input  settings_t              committed,
   input  logic                   commit_toggle,
   input  logic                   commit_reinit,
 
@@ -54,10 +54,11 @@ module input_stage
 
   assign live = valid;
 
-  // The toggle made at AXI edge A is seen at A+1. The control registers are
-  // captured at A+2, before a later write can change them, and the set is in
+  // The toggle made at AXI edge A is seen at A+1. The committed settings are
+  // captured at A+2, before a later commit can change them, and the set is in
   // force from A+4 on. During a core reset the history follows the toggle, so
-  // a commit caught by the reset is never applied.
+  // a commit caught by the reset is not applied here. The reset loads the
+  // committed settings, which already hold that commit.
   always_ff @(posedge clk) begin
     if (core_in_reset) begin
       toggle_history <= {4{commit_toggle}};
@@ -72,7 +73,7 @@ module input_stage
   // captured commit
   always_ff @(posedge clk) begin
     if (commit_seen) begin
-      pending_settings <= control;
+      pending_settings <= committed;
       pending_reinit   <= commit_reinit;
     end
   end
@@ -80,7 +81,7 @@ module input_stage
   // settings in force
   always_ff @(posedge clk) begin
     if (core_in_reset) begin
-      settings <= control;
+      settings <= committed;
     end else if (commit_apply) begin
       settings <= pending_settings;
     end

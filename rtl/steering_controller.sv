@@ -134,7 +134,7 @@ module steering_controller (
   // Comparison
   // ========================================================================
 
-  // Reference of the weight in force, with D / 2. Both words rotate by one
+  // Reference of the saved weight, with D / 2. Both words rotate by one
   // radix-4 digit a step and are back in place after the 17 steps.
   logic [33:0] reference_half;
   logic [33:0] reference_total;
@@ -170,22 +170,16 @@ module steering_controller (
   logic [9:0]  saved_phase;
   logic [1:0]  move_index;
   logic        have_reference;
-  logic        trial;
 
-  // a kept trial moves on from A and P, a reverted one from As and Ps
+  // A reverted trial restores the saved weight and makes no move, so the
+  // next window measures that weight and becomes the reference.
   logic        move_on;
-  logic [1:0]  move;
-  logic [11:0] start_amplitude;
-  logic [9:0]  start_phase;
   logic [12:0] raised;
   logic [12:0] lowered;
 
-  assign move_on         = ~have_reference | (trial & keep);
-  assign move            = move_on ? move_index : move_index + 2'd1;
-  assign start_amplitude = move_on ? amplitude : saved_amplitude;
-  assign start_phase     = move_on ? phase : saved_phase;
-  assign raised          = {1'b0, start_amplitude} + {5'd0, window_amp_step};
-  assign lowered         = {1'b0, start_amplitude} - {5'd0, window_amp_step};
+  assign move_on = ~have_reference | keep;
+  assign raised  = {1'b0, amplitude} + {5'd0, window_amp_step};
+  assign lowered = {1'b0, amplitude} - {5'd0, window_amp_step};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -195,7 +189,6 @@ module steering_controller (
       saved_phase     <= '0;
       move_index      <= '0;
       have_reference  <= 1'b0;
-      trial           <= 1'b0;
       reference_half  <= '0;
       reference_total <= '0;
     end else if (iterate) begin
@@ -204,25 +197,23 @@ module steering_controller (
     end else if (decide) begin
       if (!window_steer_en) begin
         have_reference <= 1'b0;
-        trial          <= 1'b0;
-      end else begin
-        if (move_on) begin
-          reference_half  <= {2'd0, half_dispersion};
-          reference_total <= total_power;
-        end
+      end else if (move_on) begin
+        reference_half  <= {2'd0, half_dispersion};
+        reference_total <= total_power;
         have_reference  <= 1'b1;
-        trial           <= 1'b1;
-        move_index      <= move;
-        saved_amplitude <= start_amplitude;
-        saved_phase     <= start_phase;
-        amplitude       <= start_amplitude;
-        phase           <= start_phase;
-        unique case (move)
-          2'd0:    phase     <= start_phase + {2'd0, window_phase_step};
-          2'd1:    phase     <= start_phase - {2'd0, window_phase_step};
+        saved_amplitude <= amplitude;
+        saved_phase     <= phase;
+        unique case (move_index)
+          2'd0:    phase     <= phase + {2'd0, window_phase_step};
+          2'd1:    phase     <= phase - {2'd0, window_phase_step};
           2'd2:    amplitude <= raised[12] ? 12'd4095 : raised[11:0];
           default: amplitude <= lowered[12] ? 12'd0 : lowered[11:0];
         endcase
+      end else begin
+        amplitude      <= saved_amplitude;
+        phase          <= saved_phase;
+        move_index     <= move_index + 2'd1;
+        have_reference <= 1'b0;
       end
     end
   end
