@@ -37,11 +37,14 @@
       "+case=delays",
       "+case=steering",
       "+case=steer_off",
+      "+case=steer_fade",
       "+case=core_reset",
       "+case=axi_reset",
+      "+case=settings_reset",
       "+case=axi",
       "+case=reinit",
-      "+case=fill"
+      "+case=fill",
+      "+case=acquire"
     ]
   },
   "spec": "doc/interface.rst",

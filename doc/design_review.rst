@@ -70,7 +70,7 @@ The findings are listed below in the order they were raised.
    * - R8
      - A core reset cleared the applied settings while the control registers kept theirs.
      - medium
-     - Settings in force reload from the control registers during a core reset; commits specified for back-to-back and in-reset cases.
+     - Settings in force reload during a core reset (from the committed settings, R19); commits specified for back-to-back and in-reset cases.
      - bench ``core_reset`` and ``axi``
    * - R9
      - ``s_axi_aclk`` arrives after ``clk``, so core-to-AXI hold repaired with both at 0 fails in silicon.
@@ -112,3 +112,18 @@ The findings are listed below in the order they were raised.
      - medium
      - None. The requirement accepts 4 to 10 taps after trial synthesis, and every tap serves the equalizer.
      - cell counts at first synthesis and after placement (``runs/``)
+   * - R17
+     - The reference was kept through a revert, so after a fade every trial met a reference from the old channel, was reverted and was followed at once by the next trial. The weight froze until the old channel returned, and a silent first window (D = S = 0) froze it from the start.
+     - high
+     - A revert makes no move. The next window measures the restored weight and becomes the reference, so each trial is compared with the window just before it.
+     - bench ``steer_fade``: a fade between windows and a silent first window, with the weight moving on afterwards; the generator asserts the progress
+   * - R18
+     - With the taps cleared at reset, the decision-directed update settles at a gain of 0.4 for 16-QAM, where the outer levels are still decided as inner ones, and stays there.
+     - high
+     - None needed. The specification already starts from a unit centre tap after a core reset and at REINIT.
+     - bench ``acquire``: convergence from reset at 16- and 64-QAM with a gain off unity, decisions checked against the transmitted symbols
+   * - R19
+     - The settings in force were reloaded from the control registers at a core reset, so uncommitted writes took effect, and after an AXI reset alone a core reset loaded the reset values without a commit.
+     - high
+     - A commit also writes committed settings in the AXI domain, which a core reset reloads. Only a reset of both domains at once returns them to the reset values.
+     - bench ``core_reset`` and ``axi_reset``: a reset between a write and its commit, an AXI reset then a core reset, both resets at once, a commit overtaken by a reset

@@ -352,7 +352,8 @@ s_axi_aresetn   The AXI slave and the control registers return to their
                 reset values, and no AXI handshake completes while the AXI
                 domain is in reset (every READY and VALID output is low).
                 The committed settings and the settings in force stay
-                until the next commit. The datapath goes on.
+                until the next commit, or a reset of both domains at once
+                (below). The datapath goes on.
 ==============  ===========================================================
 
 Let Fa be the first rising edge of ``s_axi_aclk`` at which
@@ -423,8 +424,10 @@ AXI reset, then core reset                  The core reloads the committed setti
 Both resets at once                         The committed settings return to the reset
                                             values (section 8). The core takes them if
                                             the first edge of the overlap is R or
-                                            earlier. An overlap of the one edge R + 1
-                                            reaches the core only at the next commit.
+                                            earlier. An overlap that begins at R + 1
+                                            leaves the settings in force unchanged, and a
+                                            later core reset loads the reset values
+                                            unless a commit comes first.
 Read and write of one register at the       The read returns the value before the write.
 same edge
 Read of a status register while it is       The read returns the value before or after the

@@ -37,15 +37,26 @@ gaps            random valid gaps, commits in traffic, three window ends;
 qam             each QAM order selected by commits in traffic
 delays          delays 0, 1 and 511, commits 0 to 1, 1 to 0, 511 to 0, FRAC 0
                 to 255 and back, 10 + 255/256 to 11 + 0/256 in one commit
-steering        moves while the equalizer adapts, reverts, amplitude at its
-                limit, a step-size commit after a window end, and a weaker
-                weight that lowers raw dispersion but not D/S
-steer_off       an odd amplitude kept when steering is switched off
+steering        moves while the equalizer adapts, each move reverted and
+                the restored weight measured again, amplitude at its limit,
+                a step-size commit after a window end, and a weaker weight
+                that lowers raw dispersion but not D/S
+steer_off       equal D/S not kept, an odd amplitude kept when steering is
+                switched off, a new reference when it is switched on
+steer_fade      a change of channel between windows, then a keep that would
+                lose against the stale reference, and a silent first window
+                after a core reset
+acquire         convergence from reset with a combined gain of 0.8 and
+                echoes, 16-QAM then 64-QAM; the last 500 decisions of each
+                equal the transmitted symbols
+settings_reset  a core reset between a write and its commit, an AXI reset
+                then a core reset, both resets at once, a commit overtaken
+                by a core reset
 core_reset      core reset alone in traffic with ``br_valid`` high across both
                 edges, accesses in the first cycle after it, commits and
-                status reads in reset, a commit dropped by the reset
+                status reads in reset, a commit overtaken by the reset
 axi_reset       AXI reset alone in traffic, first access after it, then a core
-                reset that loads the control registers' reset values
+                reset that keeps the committed settings
 axi             ready held high and toggled, both write orders, back-to-back
                 commits, read and write of one register at one edge, SLVERR
                 cases, strobes
@@ -80,7 +91,58 @@ layout log check            each layout stage fails when its log shows an SDC
                             object not found or an empty exception
 ==========================  ===================================================
 
-4 Known survivors
+4 Steering, initial taps and committed settings
+===============================================
+
+Design review items R17 to R19 were first run against the RTL as it stood
+before their fixes (commit ``10d70fa``), with the cases written to the
+updated specification. The results are given in the table below, with the
+first mismatch that the bench reported.
+
+==============  ==========================================================  ======
+Run             RTL before the fixes                                        Now
+==============  ==========================================================  ======
+steer_fade      fail: WEIGHT read 0x00000400, expected 0x00400400           pass
+steering        fail: WEIGHT read 0x03c00400, expected 0x00000400           pass
+steer_off       fail: WEIGHT read 0x0000042d, expected 0x00000400           pass
+workload        fail: symbol 2112 (first of window 2) differs               pass
+settings_reset  fail: symbol 6 after the first release differs              pass
+core_reset      fail: symbol 1 after the release differs                    pass
+axi_reset       fail: symbol 1 after the release differs                    pass
+acquire         pass                                                        pass
+==============  ==========================================================  ======
+
+The case generator asserts what each case is built to show, and each of
+these assertions was seen to fail on a bad input:
+
+* ``steer_fade`` with the steering rule before R17 stops with "no trial
+  kept within 3 windows after the change of channel" (decisions reference,
+  keep, revert, revert, revert) and "after the silent window" (reference,
+  revert, revert, revert).
+* ``acquire`` with every initial tap at zero stops with "493 of the last
+  500 16-QAM symbols sliced wrong". The gain was still rising (0.28 after
+  3,500 symbols) and had not yet reached the 0.4 of the specification,
+  section 7.4, in this length.
+* ``core_reset`` with a wrong commit index for the commit overtaken by the
+  reset makes the bench report that its settings start at sample 0, not 1.
+
+The following are not covered by a run:
+
+* A COMMIT that reaches the slave at the last AXI edge before an AXI reset
+  (Fa + 1), whose response is lost. The case format has no access without
+  a response.
+* The committed settings at power-up. Every case commits before its first
+  sample, so only the clear by both resets at once (``settings_reset``) is
+  seen. The four-state run shows no unknown control output after reset.
+* An overlap of both resets that begins at edge R + 1. The bench's reset
+  edges are even, so it cannot occur there.
+
+Acquisition from reset needs the combined signal within the slicer's
+decision distance, as the specification, section 7.4, states. With a
+combined gain of 0.8, 64-QAM does not acquire from reset in the model, and
+``acquire`` therefore starts in 16-QAM.
+
+5 Known survivors
 =================
 
 Two mutants of the sign-off's draw survive every run. Both were analysed,

@@ -244,13 +244,11 @@ class SteeringController:
         self.dispersion_ref = 0
         self.total_ref = 0
         self.have_ref = False
-        self.trial = False
         self.move_index = PHASE_UP
 
     def move(self, settings):
         self.saved_amplitude = self.amplitude
         self.saved_phase = self.phase
-        self.trial = True
         if self.move_index == PHASE_UP:
             self.phase = (self.phase + settings.phase_step) % PHASE_STEPS
         elif self.move_index == PHASE_DOWN:
@@ -263,26 +261,27 @@ class SteeringController:
     def window_end(self, value, total, settings):
         if not settings.steer_en:
             self.have_ref = False
-            self.trial = False
             return "off"
 
         if not self.have_ref:
-            decision = "reference"
             self.dispersion_ref = value
             self.total_ref = total
             self.have_ref = True
-        elif self.trial and value * self.total_ref < self.dispersion_ref * total:
-            decision = "keep"
+            self.move(settings)
+            return "reference"
+
+        if value * self.total_ref < self.dispersion_ref * total:
             self.dispersion_ref = value
             self.total_ref = total
-        else:
-            decision = "revert"
-            self.amplitude = self.saved_amplitude
-            self.phase = self.saved_phase
-            self.move_index = (self.move_index + 1) % 4
+            self.move(settings)
+            return "keep"
 
-        self.move(settings)
-        return decision
+        # the restored weight is measured again by the next window
+        self.amplitude = self.saved_amplitude
+        self.phase = self.saved_phase
+        self.move_index = (self.move_index + 1) % 4
+        self.have_ref = False
+        return "revert"
 
 
 @dataclass
@@ -331,13 +330,20 @@ def filter_output(taps, inputs):
     return (sat(rnd(full_i, 14), 12), sat(rnd(full_q, 14), 12))
 
 
-def slice_part(value, qam_order):
+def decide_part(value, qam_order):
     bits = qam_order + 2
     spacing = 1 << (10 - bits)
     level = value >> (11 - bits)
     level = min(max(level, -(1 << (bits - 1))), (1 << (bits - 1)) - 1)
-    decision = (2 * level + 1) * spacing
-    return check_signed(decision - value, 13, "e")
+    return (2 * level + 1) * spacing
+
+
+def slice_part(value, qam_order):
+    return check_signed(decide_part(value, qam_order) - value, 13, "e")
+
+
+def slice_symbol(symbol, qam_order):
+    return (decide_part(symbol[0], qam_order), decide_part(symbol[1], qam_order))
 
 
 def slicer_error(symbol, qam_order):

@@ -257,7 +257,7 @@ module combiner_equalizer_tb;
   int           commit_edges [$];
   int           commit_ops   [$];
   int           commits_checked;
-  int           commits_dropped;
+  int           commits_carried;
 
   // assertion enables
   bit           core_judging;
@@ -815,14 +815,10 @@ module combiner_equalizer_tb;
     edge_in_reset = core_in_reset(cycle);
     sample_index  = 0;
 
-    // samples in flight at a core reset are lost, and so is a commit whose edge A + 4 falls in it
+    // Samples in flight at a core reset are lost. A commit whose edge A + 4
+    // falls in the reset stays queued, since the release loads it for sample 0.
     if (edge_in_reset) begin
       segment_samples = 0;
-      while (commit_edges.size() != 0 && commit_edges[0] <= cycle) begin
-        commits_dropped++;
-        void'(commit_edges.pop_front());
-        void'(commit_ops.pop_front());
-      end
       for (int d = 0; d < MAX_OFFSET; d++)
         recent_accepted[d] = 0;
       if (reset_pending) begin
@@ -842,6 +838,8 @@ module combiner_equalizer_tb;
           report($sformatf("op %0d: commit reached the slave at cycle %0d, its settings start at sample %0d, expected %0d",
                            commit_ops[0], commit_edges[0] - 4, sample_index, op.sample_index));
         commits_checked++;
+        if (core_in_reset(commit_edges[0]))
+          commits_carried++;
         void'(commit_edges.pop_front());
         void'(commit_ops.pop_front());
       end
@@ -897,8 +895,8 @@ module combiner_equalizer_tb;
       end
     end
 
-    $display("cycles %0d, samples accepted %0d, symbols checked %0d, writes %0d, reads %0d, commits %0d, dropped %0d",
-             cycle, accepted_total, symbols_checked, writes_done, reads_done, commits_checked, commits_dropped);
+    $display("cycles %0d, samples accepted %0d, symbols checked %0d, writes %0d, reads %0d, commits %0d, over a reset %0d",
+             cycle, accepted_total, symbols_checked, writes_done, reads_done, commits_checked, commits_carried);
     for (int d = 0; d < MAX_OFFSET; d++)
       if (timing_known && offset_alive[d])
         $display("symbol timing: latency %0d steps, eq_valid %0d cycles after the accepting edge",
@@ -985,7 +983,7 @@ module combiner_equalizer_tb;
     rready_held       = 0;
     reads_done        = 0;
     commits_checked   = 0;
-    commits_dropped   = 0;
+    commits_carried   = 0;
     core_judging      = 0;
     axi_judging       = 0;
     for (int d = 0; d < MAX_OFFSET; d++) begin

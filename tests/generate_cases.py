@@ -35,6 +35,7 @@ TAP_QUIET_CYCLES     = 2      # cycles without a sample before a tap read
 END_MARGIN_CYCLES    = 64
 WATCHDOG_MARGIN      = 2000
 BEFORE_START         = -10    # both resets are low from the first cycle
+POWER_UP_RELEASE     = 8      # both resets low for four AXI cycles from cycle 0
 
 INFO_VALUE = EQ_TAPS | OUTPUT_LATENCY << 8 | TAP_LATENCY << 16
 
@@ -83,6 +84,14 @@ WINDOW_REGISTERS = [POWER_0, POWER_POS, POWER_NEG, DISPERSION, TOTAL, WEIGHT, WE
 
 OKAY   = 0
 SLVERR = 2
+
+
+def reset_values():
+    return {register.name: register.reset for register in CONTROL_REGISTERS}
+
+
+def settings_from(values):
+    return model.Settings(**{register.field: values[register.name] for register in CONTROL_REGISTERS})
 
 # --------------------------------------------------------------------------
 # Operation kinds
@@ -232,7 +241,8 @@ class Operation:
     want_check:    object = None
     want_response: object = None
     applied:       bool = False
-    dropped:       bool = False
+    carried:       object = None
+    settings:      object = None
 
     def encode(self):
         value = word(self.cycle, 24) << 104
@@ -443,8 +453,8 @@ class Case:
             self.read(TAP_BASE + 4 * t, cycle)
             cycle = None
 
-    def setup(self, values, axi_release=4):
-        """Release the AXI reset, write the control registers, then release the core."""
+    def setup(self, values, axi_release=POWER_UP_RELEASE):
+        """Release the AXI reset, write the control registers, release the core and commit."""
         self.release_axi(axi_release)
         cycle = axi_release + 8
         for name, value in values.items():
@@ -452,7 +462,10 @@ class Case:
             cycle = None
         core_release = even_at_or_after(self.write_free + 4)
         self.release_core(core_release)
-        return core_release + 2
+
+        # The core reloads only committed settings, and a COMMIT is refused up to R + 1.
+        commit = self.commit(core_release + 2)
+        return commit.reach + COMMIT_APPLY_CYCLES
 
     def finish(self, extra_cycles=END_MARGIN_CYCLES):
         last_operation = max(operation.done for operation in self.operations)
@@ -482,16 +495,22 @@ class Case:
         releases = {reset.high: number for number, reset in enumerate(self.core_resets)}
         axi_lows = {reset.low for reset in self.axi_resets}
 
-        cycles = sorted(set(reads_at) | set(writes_at) | set(samples_at) | set(releases) | axi_lows)
-        self.control_values = {register.name: register.reset for register in CONTROL_REGISTERS}
+        clears = self.settings_clears()
+
+        cycles = sorted(set(reads_at) | set(writes_at) | set(samples_at) | set(releases) | axi_lows | clears)
+        self.control_values = reset_values()
+        self.committed = reset_values()
         self.release_settings = {}
+        self.release_controls = {}
         self.models = [model.CombinerEqualizerModel(EQ_TAPS) for _ in self.core_resets]
         pending = []
         in_force = {}
 
         for cycle in cycles:
             if cycle in axi_lows:
-                self.control_values = {register.name: register.reset for register in CONTROL_REGISTERS}
+                self.control_values = reset_values()
+            if cycle in clears:
+                self.committed = reset_values()
             for operation in reads_at[cycle]:
                 assert not self.in_axi_reset(cycle)
                 self.evaluate_read(operation, cycle)
@@ -503,20 +522,45 @@ class Case:
             if cycle in samples_at:
                 self.accept_sample(samples_at[cycle], cycle, pending, in_force)
             if cycle in releases:
-                self.release_settings[releases[cycle]] = self.settings_from_control()
+                self.release_settings[releases[cycle]] = settings_from(self.committed)
+                self.release_controls[releases[cycle]] = settings_from(self.control_values)
 
         for operation in self.operations:
             if operation.kind == WRITE and operation.address & 0xFFC == COMMIT and operation.response == OKAY:
-                assert operation.applied or operation.dropped, (self.name, "commit never used", operation.cycle)
+                if operation.carried is None:
+                    assert operation.applied, (self.name, "commit never used", operation.cycle)
+                else:
+                    # the release must load this commit, and some sample must use it
+                    segment = operation.carried
+                    assert self.models[segment].sample_count > 0, (self.name, "commit never used", operation.cycle)
+                    assert self.release_settings[segment] == operation.settings, (self.name, "commit lost",
+                                                                                   operation.cycle)
         for operation in self.operations:
             if operation.kind == READ and operation.want_check is True:
                 assert operation.check, (self.name, "read data ambiguous", hex(operation.address), operation.cycle)
             if operation.want_response is not None:
                 assert operation.response == operation.want_response, (self.name, "response", operation.cycle)
 
-    def settings_from_control(self):
-        values = {register.field: self.control_values[register.name] for register in CONTROL_REGISTERS}
-        return model.Settings(**values)
+    def symbols_with_release(self, segment, settings):
+        """Symbols of a segment if its release had loaded `settings` instead."""
+        core = self.models[segment]
+        loaded = self.release_settings[segment]
+        reinit_samples = {2 * k for k in core.reinit_symbols[1:]}
+        other = model.CombinerEqualizerModel(EQ_TAPS)
+        for n, (index, _) in enumerate(self.accepted()[segment]):
+            in_force = settings if core.settings[n] is loaded else core.settings[n]
+            other.push(self.main[index], self.diversity[index], in_force, n in reinit_samples)
+        return other.symbols
+
+    def settings_clears(self):
+        """AXI edges at which both domains are in reset, so the committed settings return to reset values."""
+        edges = set()
+        for axi in self.axi_resets:
+            for core in self.core_resets:
+                first = even_at_or_after(max(axi.low + 4, core.low + 2))
+                if first <= min(axi.high + 2, core.high + 1):
+                    edges.add(first)
+        return edges
 
     def accept_sample(self, index, cycle, pending, in_force):
         if self.in_core_reset(cycle):
@@ -549,12 +593,15 @@ class Case:
                 operation.response = SLVERR
                 return None
             operation.response = OKAY
+            self.committed = dict(self.control_values)
+            operation.settings = settings_from(self.committed)
             apply = cycle + COMMIT_APPLY_CYCLES
             if self.in_core_reset(apply):
-                operation.dropped = True
+                # taken over by the reset, whose release loads the committed settings
+                operation.carried = self.segment_at(apply)
                 return None
             reinit = operation.data & operation.wstrb & 1
-            return (apply, self.settings_from_control(), reinit, operation, self.segment_at(cycle))
+            return (apply, operation.settings, reinit, operation, self.segment_at(cycle))
 
         register = CONTROL_BY_ADDRESS.get(address)
         if register is None:
@@ -687,7 +734,7 @@ class Case:
         symbols = sum(len(core.symbols) for core in self.models)
         windows = sum(len(core.windows) for core in self.models)
         checked = sum(1 for operation in self.read_log if operation.check)
-        return (f"{self.name:12s} samples {len(self.present):6d}  accepted {accepted:6d}  "
+        return (f"{self.name:14s} samples {len(self.present):6d}  accepted {accepted:6d}  "
                 f"cycles {self.end_cycle:6d}  symbols {symbols:6d}  windows {windows:2d}  "
                 f"ops {len(self.operations):4d}  checked reads {checked:3d}/{len(self.read_log):3d}")
 
@@ -778,74 +825,100 @@ def case_gaps():
 
 
 # steering: windows scripted by the tilt of the main branch
-STEERING_TILTS = [0.60, 0.80, 0.80, 0.80, 0.45, 0.36, 0.28, 0.21, 0.21]
-STEERING_DECISIONS = ["reference", "revert", "revert", "revert", "keep", "keep", "keep", "keep", "revert"]
+STEERING_TILTS = [0.60, 0.60, 0.30, 0.60, 0.60, 0.80, 0.80, 0.60, 0.45, 0.30, 0.20, 0.20]
+STEERING_DECISIONS = ["reference", "revert", "reference", "revert", "reference", "revert",
+                      "reference", "keep", "keep", "keep", "keep", "revert"]
 STEERING_PERIOD = model.WINDOW_PERIOD
 
 
-def steering_channel(tilt):
-    return two_branch_channel(0.55, complex(0.0, tilt), 2.0, 0.44, 0.0, 0.0,
+def steering_channel(tilt, diversity_phase=0.0):
+    return two_branch_channel(0.55, complex(0.0, tilt), 2.0,
+                              0.44 * complex(math.cos(diversity_phase), math.sin(diversity_phase)), 0.0, 0.0,
                               LEAD_SAMPLES + LEAD_FRAC / 256.0)
+
+
+def window_last(window):
+    return window * model.WINDOW_PERIOD + model.WINDOW_SAMPLES - 1
+
+
+def periodic_signal(case, count, channel_at):
+    """One data and noise period per window, so that windows differ only by weight and channel."""
+    transmitter = Transmitter(random.Random(case.rng.getrandbits(32)), lambda m: 0, STEERING_PERIOD // 2)
+    return make_signal(random.Random(case.rng.getrandbits(32)), count, transmitter, channel_at, NOISE,
+                       noise_period=STEERING_PERIOD)
+
+
+def scripted_channel(channels):
+    """Channel of each window, changed 33 samples into the gap before the window."""
+    boundaries = [(window + 1) * model.WINDOW_PERIOD - 33 for window in range(len(channels) - 1)]
+
+    def channel_at(n):
+        return channels[sum(1 for boundary in boundaries if n >= boundary)]
+    return channel_at
+
+
+def ratio_below(window, reference):
+    return window.dispersion * reference.total < reference.dispersion * window.total
 
 
 def case_steering():
     case = Case("steering", 303)
     start = case.setup({"CTRL": 1, **ALIGNED, "PHASE_STEP": 32, "AMP_STEP": 206, "LMS_SHIFT": 1})
     windows = len(STEERING_TILTS)
-    last_window_end = (windows - 1) * model.WINDOW_PERIOD + model.WINDOW_SAMPLES - 1
-    count = last_window_end + WINDOW_RESULT_STEPS + 300
+    count = window_last(windows - 1) + WINDOW_RESULT_STEPS + 300
 
     # gaps make room for commits landing on chosen samples
-    first_end = model.WINDOW_SAMPLES - 1
-    sixth_end = 6 * model.WINDOW_PERIOD + model.WINDOW_SAMPLES - 1
+    step_window = 9
     gaps = bursty_gaps(case.rng, count, 0.06, 5)
-    gaps[first_end] = max(gaps[first_end], 2)
-    gaps[sixth_end + 20] = max(gaps[sixth_end + 20], 2)
+    gaps[window_last(0)] = max(gaps[window_last(0)], 2)
+    gaps[window_last(step_window) + 20] = max(gaps[window_last(step_window) + 20], 2)
     case.place_samples(start, gaps)
 
     # PHASE_STEP lands on the last sample of window 0, so its move uses 64
-    case.control("PHASE_STEP", 64, case.near(first_end - 40))
-    case.commit_at_sample(first_end)
+    case.control("PHASE_STEP", 64, case.near(window_last(0) - 40))
+    case.commit_at_sample(window_last(0))
 
-    # AMP_STEP lands after the end of window 6, so only window 7 uses 255
+    # AMP_STEP lands after the end of window 9, so only window 10 uses 255
     for window in range(windows):
-        if window == 6:
-            case.control("AMP_STEP", 255, case.near(sixth_end - 30))
+        if window == step_window:
+            case.control("AMP_STEP", 255, case.near(window_last(step_window) - 30))
         case.read_window_registers(window, [WEIGHT, WEIGHT_IQ, DISPERSION, TOTAL, WINDOWS])
-        if window == 6:
-            case.commit_at_sample(sixth_end + 20)
+        if window == step_window:
+            case.commit_at_sample(window_last(step_window) + 20)
 
     case.finish()
-
-    # one data period per window, so a window differs from another only by weight and channel
-    boundaries = [(window + 1) * model.WINDOW_PERIOD - 33 for window in range(windows - 1)]
-
-    def channel_at(n):
-        window = sum(1 for boundary in boundaries if n >= boundary)
-        return steering_channel(STEERING_TILTS[window])
-
-    transmitter = Transmitter(random.Random(case.rng.getrandbits(32)), lambda m: 0, STEERING_PERIOD // 2)
-    signal = make_signal(random.Random(case.rng.getrandbits(32)), len(case.present), transmitter, channel_at, NOISE,
-                         noise_period=STEERING_PERIOD)
-    case.evaluate(*signal)
+    channels = [steering_channel(tilt) for tilt in STEERING_TILTS]
+    case.evaluate(*periodic_signal(case, len(case.present), scripted_channel(channels)))
 
     results = case.models[0].windows
     decisions = [window.decision for window in results[:windows]]
     assert decisions == STEERING_DECISIONS, decisions
-    assert results[0].phase == 64
-    assert results[6].amplitude == 200 and results[7].amplitude == 0
+
+    # each revert restores the weight, which the next window measures unmoved
+    for index, window in enumerate(results[:windows - 1]):
+        if window.decision == "revert":
+            before = results[index - 1]
+            assert (window.amplitude, window.phase) == (before.amplitude_before, before.phase_before)
+            assert (results[index + 1].amplitude_before, results[index + 1].phase_before) == \
+                (window.amplitude, window.phase)
+
+    # the four moves in turn, with the steps in force for each window's last sample
+    trials = [(results[index].amplitude_before, results[index].phase_before) for index in (1, 3, 5, 7)]
+    assert trials == [(1024, 64), (1024, 960), (1230, 0), (818, 0)], trials
+    assert [window.amplitude for window in results[7:11]] == [612, 406, 200, 0]
 
     # the weaker weight lowers D but not D / S, and is reverted
-    reference, trial = results[7], results[8]
+    reference, trial = results[10], results[11]
     assert trial.amplitude_before == 0 and reference.amplitude_before == 200
     assert trial.dispersion < reference.dispersion
-    assert trial.dispersion * reference.total >= reference.dispersion * trial.total
+    assert not ratio_below(trial, reference)
     return case
 
 
-# steer_off: odd amplitude in force when steering is switched off
-STEER_OFF_DECISIONS = ["reference", "revert", "revert", "off"]
+# steer_off: odd amplitude in force when steering is switched off, then on again
+STEER_OFF_DECISIONS = ["reference", "revert", "reference", "revert", "reference", "off", "reference"]
 STEER_OFF_AMP_STEP  = 45
+STEER_OFF_WINDOW    = 5
 
 
 def case_steer_off():
@@ -856,10 +929,10 @@ def case_steer_off():
     count = windows * model.WINDOW_PERIOD + 200
     case.place_samples(start, bursty_gaps(case.rng, count, 0.05, 4))
 
-    # window 2 moves A up by an odd step, and window 3 ends with steering off
+    # window 4 moves A up by an odd step, window 5 ends with steering off, window 6 with it on
     for window in range(windows):
-        if window == windows - 1:
-            case.control("CTRL", 0, case.near(window * model.WINDOW_PERIOD + 1000))
+        if window in (STEER_OFF_WINDOW, STEER_OFF_WINDOW + 1):
+            case.control("CTRL", int(window != STEER_OFF_WINDOW), case.near(window * model.WINDOW_PERIOD + 1000))
             case.commit()
         case.read_window_registers(window, [WEIGHT, WEIGHT_IQ, WINDOWS])
 
@@ -867,7 +940,7 @@ def case_steer_off():
 
     # Every window holds the same data, and the 64 samples between windows
     # are zero, so windows differ only by weight. A zero phase step leaves
-    # the weight as it is, so the first two trials are equal and reverted.
+    # the weight as it is, so both phase trials equal their reference.
     paths = standard_channel()
     transmitter = Transmitter(random.Random(case.rng.getrandbits(32)), lambda m: 1, model.WINDOW_PERIOD // 2)
     main, diversity = make_signal(random.Random(case.rng.getrandbits(32)), len(case.present), transmitter,
@@ -877,10 +950,208 @@ def case_steer_off():
             main[n] = diversity[n] = (0, 0)
     case.evaluate(main, diversity)
 
+    # an equal D / S is not kept, and the window with steering off keeps the trial weight
     results = case.models[0].windows
     assert [window.decision for window in results] == STEER_OFF_DECISIONS
-    assert results[0].dispersion == results[1].dispersion == results[2].dispersion
-    assert results[3].amplitude == model.AMPLITUDE_UNITY + STEER_OFF_AMP_STEP
+    assert len({(window.dispersion, window.total) for window in results[:STEER_OFF_WINDOW]}) == 1
+    odd = model.AMPLITUDE_UNITY + STEER_OFF_AMP_STEP
+    assert results[STEER_OFF_WINDOW].amplitude_before == results[STEER_OFF_WINDOW].amplitude == odd
+
+    # switched on again, steering measures that weight first and goes on with the amplitude move
+    again = results[STEER_OFF_WINDOW + 1]
+    assert again.amplitude_before == odd and again.amplitude == odd + STEER_OFF_AMP_STEP
+    return case
+
+
+# steer_fade: a stale reference after a change of channel, and a silent first window
+FADE_DECISIONS   = ["reference", "keep", "revert", "reference", "keep"]
+SILENT_DECISIONS = ["reference", "revert", "reference", "keep"]
+FADE_CHANGE      = 2
+FADE_BEFORE      = steering_channel(0.30, diversity_phase=-0.5)
+FADE_AFTER       = steering_channel(0.60, diversity_phase=0.4)
+KEEP_WITHIN      = 3
+
+
+def kept_within(results, first, windows):
+    return any(window.decision == "keep" for window in results[first:first + windows])
+
+
+def case_steer_fade():
+    case = Case("steer_fade", 1212)
+    start = case.setup({"CTRL": 1, **ALIGNED, "PHASE_STEP": 64, "LMS_SHIFT": 1})
+    restart = len(FADE_DECISIONS) * model.WINDOW_PERIOD
+    count = restart + window_last(len(SILENT_DECISIONS) - 1) + WINDOW_RESULT_STEPS + 300
+
+    # the core reset falls in a long gap, so that no sample is dropped
+    gaps = bursty_gaps(case.rng, count, 0.06, 5)
+    gaps[restart] = 200
+    case.place_samples(start, gaps)
+
+    registers = [WEIGHT, DISPERSION, TOTAL, WINDOWS]
+    for window in range(len(FADE_DECISIONS)):
+        case.read_window_registers(window, registers)
+    low = even_at_or_after(max(case.read_free, case.write_free, case.present[restart - 1] + 2))
+    high = low + 30
+    assert high + 2 < case.present[restart]
+    case.core_reset(low, high)
+    for window in range(len(SILENT_DECISIONS)):
+        case.read_window_registers(window, registers, segment=1)
+
+    case.finish()
+
+    # Segment 0 changes the channel in the gap before window 2. Segment 1
+    # starts with a window of zero input and then keeps the later channel.
+    fade_channel = scripted_channel([FADE_BEFORE] * FADE_CHANGE + [FADE_AFTER] * (len(FADE_DECISIONS) - FADE_CHANGE))
+
+    def channel_at(n):
+        return fade_channel(n) if n < restart else FADE_AFTER
+
+    main, diversity = periodic_signal(case, len(case.present), channel_at)
+    for n in range(restart, restart + model.WINDOW_SAMPLES):
+        main[n] = diversity[n] = (0, 0)
+    case.evaluate(main, diversity)
+
+    # steering must go on after a stale reference and after a silent window
+    fade, silent = (core.windows for core in case.models)
+    stalled = []
+    if not kept_within(fade, FADE_CHANGE + 1, KEEP_WITHIN):
+        stalled.append(f"after the change of channel {[window.decision for window in fade]}")
+    if silent[0].total != 0 or not kept_within(silent, 1, KEEP_WITHIN):
+        stalled.append(f"after the silent window {[window.decision for window in silent]}")
+    assert not stalled, f"no trial kept within {KEEP_WITHIN} windows " + ", ".join(stalled)
+
+    # the trial across the change loses against the stale reference, and so would the trial kept later
+    stale = fade[FADE_CHANGE - 1]
+    kept = next(window for window in fade[FADE_CHANGE + 1:] if window.decision == "keep")
+    assert not ratio_below(fade[FADE_CHANGE], stale) and not ratio_below(kept, stale)
+    assert [window.decision for window in fade] == FADE_DECISIONS
+    assert [window.decision for window in silent] == SILENT_DECISIONS
+    return case
+
+
+# acquire: from the initial taps to the transmitted symbols under a combined gain of 0.8
+ACQUIRE_GAIN    = 0.8
+ACQUIRE_SWITCH  = 8000
+ACQUIRE_SAMPLES = 14000
+ACQUIRE_CHECKED = 500
+
+
+def acquire_channel():
+    return two_branch_channel(0.55 * ACQUIRE_GAIN, 0.10 * complex(math.cos(1.1), math.sin(1.1)), 2.0,
+                              0.45 * ACQUIRE_GAIN * complex(math.cos(0.04), math.sin(0.04)),
+                              0.08 * complex(math.cos(-2.0), math.sin(-2.0)), 3.0,
+                              LEAD_SAMPLES + LEAD_FRAC / 256.0)
+
+
+def sliced_wrong(core, transmitter, symbols):
+    """Symbols k whose decision differs from data symbol k - 1, which the centre tap puts out as k."""
+    wrong = []
+    for k in symbols:
+        value = transmitter.symbol(k - 1)
+        sent = (round(value.real), round(value.imag))
+        sliced = model.slice_symbol(core.symbols[k], core.settings[2 * k].qam_order)
+        if sliced != sent:
+            wrong.append(f"symbol {k}: y {core.symbols[k]}, sliced {sliced}, sent {sent}")
+    return wrong
+
+
+def case_acquire():
+    case = Case("acquire", 1313)
+    start = case.setup({**ALIGNED, "LMS_SHIFT": 1})
+    case.place_samples(start, bursty_gaps(case.rng, ACQUIRE_SAMPLES, 0.05, 4))
+
+    # 64-QAM only once the gain has come close to unity in 16-QAM
+    case.control("QAM_ORDER", 1, case.near(ACQUIRE_SWITCH - 30))
+    switch = case.commit()
+    case.finish()
+
+    first = (case.first_sample_from(switch.reach + COMMIT_APPLY_CYCLES) + 1) // 2
+    transmitter = Transmitter(random.Random(case.rng.getrandbits(32)), lambda m: int(m + 1 >= first))
+    paths = acquire_channel()
+    case.evaluate(*make_signal(random.Random(case.rng.getrandbits(32)), len(case.present), transmitter,
+                               lambda n: paths, NOISE))
+
+    core = case.models[0]
+    for name, end in (("16-QAM", first), ("64-QAM", len(core.symbols))):
+        wrong = sliced_wrong(core, transmitter, range(end - ACQUIRE_CHECKED, end))
+        assert not wrong, f"{len(wrong)} of the last {ACQUIRE_CHECKED} {name} symbols sliced wrong, first {wrong[0]}"
+
+    # the error power falls while the gain converges
+    early = error_power(core.errors[:ACQUIRE_CHECKED])
+    late = error_power(core.errors[first - ACQUIRE_CHECKED:first])
+    assert late < 0.5 * early, (early, late)
+    return case
+
+
+# settings_reset: which settings a core reset loads
+SETTINGS_SEGMENT = 400
+
+
+def case_settings_reset():
+    case = Case("settings_reset", 1414)
+    committed = {**ALIGNED, "LMS_SHIFT": 1, "QAM_ORDER": 1}
+    start = case.setup(committed)
+
+    # every core reset falls in a long gap, so that no sample is dropped
+    segments = 5
+    gaps = bursty_gaps(case.rng, segments * SETTINGS_SEGMENT + 100, 0.08, 4)
+    boundaries = [segment * SETTINGS_SEGMENT for segment in range(1, segments)]
+    for boundary in boundaries:
+        gaps[boundary] = 160
+    case.place_samples(start, gaps)
+
+    def gap_start(boundary):
+        return even_at_or_after(max(case.present[boundary - 1] + 2, case.write_free, case.read_free))
+
+    def read_control(name, cycle=None):
+        case.read(CONTROL_BY_NAME[name].address, cycle, check=True)
+
+    # a control write without a commit, then a core reset
+    case.control("DELAY_DIV", 12, case.near(200))
+    low = gap_start(boundaries[0])
+    case.core_reset(low, low + 30)
+    read_control("DELAY_DIV", case.near(boundaries[0] + 50))
+
+    # an AXI reset alone, then a core reset
+    low = case.near(boundaries[0] + 150)
+    case.axi_reset(low, low + 20)
+    read_control("DELAY_DIV")
+    read_control("FRAC")
+    low = gap_start(boundaries[1])
+    case.core_reset(low, low + 30)
+
+    # both resets at once
+    low = gap_start(boundaries[2])
+    case.core_reset(low, low + 40)
+    case.axi_reset(low + 4, low + 24)
+
+    # a commit whose A + 4 falls in a core reset, and a control write during that reset
+    cycle = case.near(boundaries[2] + 100)
+    for name, value in committed.items():
+        case.control(name, value, cycle)
+        cycle = None
+    low = gap_start(boundaries[3])
+    carried = case.commit(low, reinit=True)
+    case.core_reset(low, low + 40)
+    case.control("DELAY_DIV", 12, low + 12)
+
+    # the next commit brings that write
+    case.commit(case.near(boundaries[3] + 200))
+
+    case.finish()
+    case.evaluate(*standard_signal(case, lambda m: 1))
+
+    aligned = settings_from({**reset_values(), **committed})
+    released = [case.release_settings[segment] for segment in range(1, segments)]
+    controls = [case.release_controls[segment].delay_div for segment in range(1, segments)]
+    assert released == [aligned, aligned, model.Settings(), aligned], released
+    assert controls == [12, 0, 0, 12], controls
+    assert carried.carried == 4 and case.models[4].settings[-1].delay_div == 12
+
+    # loading the control registers instead would change the symbols of segments 1, 2 and 4
+    for segment in (1, 2, 4):
+        other = case.symbols_with_release(segment, case.release_controls[segment])
+        assert other != case.models[segment].symbols, segment
     return case
 
 
@@ -955,15 +1226,16 @@ def case_core_reset():
     high = low + 60
     case.core_reset(low, high)
 
-    # A + 4 falls in the reset, so the commit answers OKAY and is dropped. Its
-    # QAM_ORDER of 1 would otherwise replace the 2 written during the reset.
-    case.commit(low, response=OKAY)
+    # A + 4 falls in the reset, so the commit answers OKAY and its MAIN_GAIN
+    # is in force from the release on
+    case.control("MAIN_GAIN", 1100, low - 8)
+    carried = case.commit(low, response=OKAY)
 
-    # during the reset: status and commit refused, control writes kept
+    # during the reset: status and commit refused, control writes kept for the next commit
     case.read(WINDOWS, low + 10, response=SLVERR)
     case.commit(low + 12, response=SLVERR)
-    case.control("QAM_ORDER", 2, low + 24, response=OKAY)
-    case.read(CONTROL_BY_NAME["QAM_ORDER"].address, low + 30, check=True)
+    case.control("MAIN_GAIN", 900, low + 24, response=OKAY)
+    case.read(CONTROL_BY_NAME["MAIN_GAIN"].address, low + 30, check=True)
 
     # first AXI edge after the reset
     case.read(WINDOWS, high + 2, check=True, response=OKAY)
@@ -976,6 +1248,11 @@ def case_core_reset():
 
     case.finish()
     case.evaluate(*standard_signal(case, lambda m: 1))
+
+    # the first samples after the release use the carried commit, later ones the write made in reset
+    assert carried.carried == 1 and case.release_settings[1].main_gain == 1100
+    assert case.models[1].settings[-1].main_gain == 900
+    assert case.symbols_with_release(1, case.release_controls[1]) != case.models[1].symbols
     return case
 
 
@@ -1002,7 +1279,7 @@ def case_axi_reset():
     case.commit()
     case.read(CONTROL_BY_NAME["LMS_SHIFT"].address)
 
-    # AXI reset, then core reset: the core takes the control registers' reset values
+    # AXI reset, then core reset: the core reloads the committed settings, not the reset values
     low = case.near(1150)
     case.axi_reset(low, low + 20)
     low = case.near(1250)
@@ -1012,7 +1289,9 @@ def case_axi_reset():
     case.evaluate(*standard_signal(case, lambda m: 1))
 
     before, after = (core.settings[-1] for core in case.models)
-    assert before.delay_div == LEAD_SAMPLES and after == model.Settings()
+    assert before.delay_div == LEAD_SAMPLES and after == before
+    assert case.release_controls[1] == model.Settings()
+    assert case.symbols_with_release(1, model.Settings()) != case.models[1].symbols
     return case
 
 
@@ -1160,6 +1439,7 @@ def case_fill():
     case.place_samples(start, bursty_gaps(case.rng, 1650, 0.08, 4))
 
     case.control("DELAY_MAIN", 300, case.near(600))
+    case.commit()
     low = case.near(700)
     case.core_reset(low, low + 30)
 
@@ -1172,8 +1452,8 @@ def case_fill():
     return case
 
 
-CASES = [case_workload, case_gaps, case_steering, case_steer_off, case_qam, case_delays, case_core_reset,
-         case_axi_reset, case_axi, case_reinit, case_fill]
+CASES = [case_workload, case_gaps, case_steering, case_steer_off, case_steer_fade, case_qam, case_delays,
+         case_core_reset, case_axi_reset, case_settings_reset, case_axi, case_reinit, case_fill, case_acquire]
 
 
 # --------------------------------------------------------------------------
@@ -1181,11 +1461,13 @@ CASES = [case_workload, case_gaps, case_steering, case_steer_off, case_qam, case
 # --------------------------------------------------------------------------
 
 def report_steering(case):
-    print("steering windows:")
-    for window in case.models[0].windows:
-        print(f"  window {window.index:2d}  A {window.amplitude_before:4d}  P {window.phase_before:4d}  "
-              f"D {window.dispersion:11d}  S {window.total:11d}  D/S {window.dispersion / window.total:.4f}  "
-              f"{window.decision:9s} -> A {window.amplitude:4d}  P {window.phase:4d}")
+    for segment, core in enumerate(case.models):
+        print(f"{case.name} windows of segment {segment}:")
+        for window in core.windows:
+            ratio = window.dispersion / window.total if window.total else 0.0
+            print(f"  window {window.index:2d}  A {window.amplitude_before:4d}  P {window.phase_before:4d}  "
+                  f"D {window.dispersion:11d}  S {window.total:11d}  D/S {ratio:.4f}  "
+                  f"{window.decision:9s} -> A {window.amplitude:4d}  P {window.phase:4d}")
 
 
 def report_convergence(case):
@@ -1207,9 +1489,9 @@ def main():
         case.write_files()
         total += case.end_cycle
         print(case.summary())
-        if name == "steering":
+        if name in ("steering", "steer_fade"):
             report_steering(case)
-        if name in ("workload", "gaps"):
+        if name in ("workload", "gaps", "acquire"):
             report_convergence(case)
     print(f"total cycles {total}")
 
