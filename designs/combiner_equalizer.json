@@ -38,12 +38,10 @@
       "+case=steering",
       "+case=steer_off",
       "+case=steer_fade",
-      "+case=core_reset",
-      "+case=axi_reset",
-      "+case=settings_reset",
+      "+case=core_reset_fill",
+      "+case=axi_reset_settings",
       "+case=axi",
       "+case=reinit",
-      "+case=fill",
       "+case=acquire"
     ]
   },

@@ -66,12 +66,12 @@ The findings are listed below in the order they were raised.
      - An asynchronous reset assertion changes registers that the other domain or the demapper samples between edges.
      - medium
      - Reset asserted and released through each domain's synchronizer.
-     - sign-off ``crossings`` (reset scheme); bench ``core_reset`` and ``axi_reset``
+     - sign-off ``crossings`` (reset scheme); bench ``core_reset_fill`` and ``axi_reset_settings``
    * - R8
      - A core reset cleared the applied settings while the control registers kept theirs.
      - medium
      - Settings in force reload during a core reset (from the committed settings, R19); commits specified for back-to-back and in-reset cases.
-     - bench ``core_reset`` and ``axi``
+     - bench ``core_reset_fill`` and ``axi``
    * - R9
      - ``s_axi_aclk`` arrives after ``clk``, so core-to-AXI hold repaired with both at 0 fails in silicon.
      - medium
@@ -126,4 +126,4 @@ The findings are listed below in the order they were raised.
      - The settings in force were reloaded from the control registers at a core reset, so uncommitted writes took effect, and after an AXI reset alone a core reset loaded the reset values without a commit.
      - high
      - A commit also writes committed settings in the AXI domain, which a core reset reloads. Only a reset of both domains at once returns them to the reset values.
-     - bench ``core_reset`` and ``axi_reset``: a reset between a write and its commit, an AXI reset then a core reset, both resets at once, a commit overtaken by a reset
+     - bench ``axi_reset_settings`` and ``core_reset_fill``: a reset between a write and its commit, an AXI reset then a core reset, both resets at once, a commit overtaken by a reset

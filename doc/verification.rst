@@ -27,43 +27,44 @@ simulator.
 The runs are listed below. Each is one ``+case`` argument of the design
 description.
 
-==============  ==============================================================
-Run             Content
-==============  ==============================================================
-workload        full rate, 64-QAM, steering and adaptation on; prints the
-                throughput (66.67 Mbaud at 7.5 ns)
-gaps            random valid gaps, commits in traffic, three window ends;
-                bit-exact, and one ``eq_valid`` pulse per model symbol
-qam             each QAM order selected by commits in traffic
-delays          delays 0, 1 and 511, commits 0 to 1, 1 to 0, 511 to 0, FRAC 0
-                to 255 and back, 10 + 255/256 to 11 + 0/256 in one commit
-steering        moves while the equalizer adapts, each move reverted and
-                the restored weight measured again, amplitude at its limit,
-                a step-size commit after a window end, and a weaker weight
-                that lowers raw dispersion but not D/S
-steer_off       equal D/S not kept, an odd amplitude kept when steering is
-                switched off, a new reference when it is switched on
-steer_fade      a change of channel between windows, then a keep that would
-                lose against the stale reference, and a silent first window
-                after a core reset
-acquire         convergence from reset with a combined gain of 0.8 and
-                echoes, 16-QAM then 64-QAM; the last 500 decisions of each
-                equal the transmitted symbols
-settings_reset  a core reset between a write and its commit, an AXI reset
-                then a core reset, both resets at once, a commit overtaken
-                by a core reset
-core_reset      core reset alone in traffic with ``br_valid`` high across both
-                edges, accesses in the first cycle after it, commits and
-                status reads in reset, a commit overtaken by the reset
-axi_reset       AXI reset alone in traffic, first access after it, then a core
-                reset that keeps the committed settings
-axi             ready held high and toggled, both write orders, back-to-back
-                commits, read and write of one register at one edge, SLVERR
-                cases, strobes
-reinit          LMS_SHIFT 0, REINIT on a first and a second sample, a COMMIT
-                without byte 0, tap reads while the input is stopped
-fill            never-written delay-line entries read as zero after a reset
-==============  ==============================================================
+==================  ==============================================================
+Run                 Content
+==================  ==============================================================
+workload            full rate, 64-QAM, steering and adaptation on; prints the
+                    throughput (66.67 Mbaud at 7.5 ns)
+gaps                random valid gaps, commits in traffic, three window ends;
+                    bit-exact, and one ``eq_valid`` pulse per model symbol
+qam                 each QAM order selected by commits in traffic
+delays              delays 0, 1 and 511, commits 0 to 1, 1 to 0, 511 to 0, FRAC 0
+                    to 255 and back, 10 + 255/256 to 11 + 0/256 in one commit
+steering            moves while the equalizer adapts, each move reverted and
+                    the restored weight measured again, amplitude at its limit,
+                    a step-size commit after a window end, and a weaker weight
+                    that lowers raw dispersion but not D/S
+steer_off           equal D/S not kept, an odd amplitude kept when steering is
+                    switched off, a new reference when it is switched on, a revert
+                    to A = 1,279 after a kept trial
+steer_fade          a change of channel between windows, then a keep that would
+                    lose against the stale reference, a silent first window after
+                    a core reset, a revert to P = 767 after a kept trial
+acquire             convergence from reset with a combined gain of 0.8 and
+                    echoes, 16-QAM then 64-QAM; the last 500 decisions of each
+                    equal the transmitted symbols
+core_reset_fill     never-written delay-line entries read as zero after a core
+                    reset, then a core reset alone in traffic with ``br_valid``
+                    high across both edges, accesses in the first cycle after it,
+                    commits and status reads in reset, a commit overtaken by the
+                    reset
+axi_reset_settings  AXI reset alone in traffic, first access after it, then a core
+                    reset that keeps the committed settings, a core reset between
+                    a write and its commit, an AXI reset then a core reset, both
+                    resets at once, a commit overtaken by a core reset
+axi                 ready held high and toggled, both write orders, back-to-back
+                    commits, read and write of one register at one edge, SLVERR
+                    cases, strobes
+reinit              LMS_SHIFT 0, REINIT on a first and a second sample, a COMMIT
+                    without byte 0, tap reads while the input is stopped
+==================  ==============================================================
 
 A second bench, ``tb/test_mode_tb.sv``, checks in test mode that both reset
 pins act directly and that the AXI domain runs on ``clk``.
@@ -97,20 +98,23 @@ layout log check            each layout stage fails when its log shows an SDC
 Design review items R17 to R19 were first run against the RTL as it stood
 before their fixes (commit ``10d70fa``), with the cases written to the
 updated specification. The results are given in the table below, with the
-first mismatch that the bench reported.
+first mismatch that the bench reported. The cases were run before some were
+merged, and a merged run gives the first mismatch of each former case, named
+in parentheses.
 
-==============  ==========================================================  ======
-Run             RTL before the fixes                                        Now
-==============  ==========================================================  ======
-steer_fade      fail: WEIGHT read 0x00000400, expected 0x00400400           pass
-steering        fail: WEIGHT read 0x03c00400, expected 0x00000400           pass
-steer_off       fail: WEIGHT read 0x0000042d, expected 0x00000400           pass
-workload        fail: symbol 2112 (first of window 2) differs               pass
-settings_reset  fail: symbol 6 after the first release differs              pass
-core_reset      fail: symbol 1 after the release differs                    pass
-axi_reset       fail: symbol 1 after the release differs                    pass
-acquire         pass                                                        pass
-==============  ==========================================================  ======
+==================  ==========================================================  ======
+Run                 RTL before the fixes                                        Now
+==================  ==========================================================  ======
+steer_fade          fail: WEIGHT read 0x00000400, expected 0x00400400           pass
+steering            fail: WEIGHT read 0x03c00400, expected 0x00000400           pass
+steer_off           fail: WEIGHT read 0x0000042d, expected 0x00000400           pass
+workload            fail: symbol 2112 (first of window 2) differs               pass
+axi_reset_settings  fail: symbol 6 after the first release differs              pass
+                    (settings_reset), symbol 1 after the release differs
+                    (axi_reset)
+core_reset_fill     fail: symbol 1 after the release differs (core_reset)       pass
+acquire             pass                                                        pass
+==================  ==========================================================  ======
 
 The case generator asserts what each case is built to show, and each of
 these assertions was seen to fail on a bad input:
@@ -123,8 +127,8 @@ these assertions was seen to fail on a bad input:
   500 16-QAM symbols sliced wrong". The gain was still rising (0.28 after
   3,500 symbols) and had not yet reached the 0.4 of the specification,
   section 7.4, in this length.
-* ``core_reset`` with a wrong commit index for the commit overtaken by the
-  reset makes the bench report that its settings start at sample 0, not 1.
+* ``core_reset_fill`` with a wrong commit index for the commit overtaken by
+  the reset makes the bench report that its settings start at sample 0, not 1.
 
 The following are not covered by a run:
 
@@ -132,8 +136,8 @@ The following are not covered by a run:
   (Fa + 1), whose response is lost. The case format has no access without
   a response.
 * The committed settings at power-up. Every case commits before its first
-  sample, so only the clear by both resets at once (``settings_reset``) is
-  seen. The four-state run shows no unknown control output after reset.
+  sample, so only the clear by both resets at once (``axi_reset_settings``)
+  is seen. The four-state run shows no unknown control output after reset.
 * An overlap of both resets that begins at edge R + 1. The bench's reset
   edges are even, so it cannot occur there.
 
@@ -145,9 +149,10 @@ combined gain of 0.8, 64-QAM does not acquire from reset in the model, and
 5 Known survivors
 =================
 
-Two mutants of the sign-off's draw survive every run. Both were analysed,
-and no input sequence can show them, so they are listed here rather than
-answered by a test.
+Three mutants of the sign-off's draw survive every run. Each was analysed,
+and no input sequence can show it, so they are listed here rather than
+answered by a test. The third was also applied to a copy of the RTL, which
+passed ``steering``, ``steer_off``, ``steer_fade`` and ``workload``.
 
 ==================================  ==========================================
 Mutant                              Reason it cannot be seen
@@ -162,4 +167,15 @@ Mutant                              Reason it cannot be seen
 reset                               two steps after release, while the error
                                     and gradient registers still hold 0, so
                                     the taps keep their values.
+``u_steering.saved_amplitude[1]``   The mutant clears the bit only in the
+held at 0 on a revert               value that the saved amplitude holds
+                                    through a revert. The revert restores
+                                    the amplitude from the value before it
+                                    and clears the reference, so the next
+                                    decision is a move, which overwrites the
+                                    saved amplitude before any revert reads
+                                    it. A stuck bit in the value that a
+                                    revert restores is caught by
+                                    ``steer_off`` (A = 1,279) and
+                                    ``steer_fade`` (P = 767).
 ==================================  ==========================================

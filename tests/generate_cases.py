@@ -444,9 +444,11 @@ class Case:
         last = window * model.WINDOW_PERIOD + model.WINDOW_SAMPLES - 1
         settled = self.accept_cycle(last + WINDOW_RESULT_STEPS, segment) + WINDOW_RESULT_CYCLES + 1
         cycle = max(even_at_or_after(settled), self.read_free + 2)
+        reads = {}
         for address in registers:
-            self.read(address, cycle, check=check)
+            reads[address] = self.read(address, cycle, check=check)
             cycle = None
+        return reads
 
     def read_taps(self, cycle=None):
         for t in range(EQ_TAPS):
@@ -734,7 +736,7 @@ class Case:
         symbols = sum(len(core.symbols) for core in self.models)
         windows = sum(len(core.windows) for core in self.models)
         checked = sum(1 for operation in self.read_log if operation.check)
-        return (f"{self.name:14s} samples {len(self.present):6d}  accepted {accepted:6d}  "
+        return (f"{self.name:18s} samples {len(self.present):6d}  accepted {accepted:6d}  "
                 f"cycles {self.end_cycle:6d}  symbols {symbols:6d}  windows {windows:2d}  "
                 f"ops {len(self.operations):4d}  checked reads {checked:3d}/{len(self.read_log):3d}")
 
@@ -748,8 +750,8 @@ LEAD_FRAC    = 77
 NOISE        = 2.0
 
 
-def standard_channel():
-    return two_branch_channel(0.55, 0.10 * complex(math.cos(1.1), math.sin(1.1)), 2.0,
+def standard_channel(main_echo=0.10):
+    return two_branch_channel(0.55, main_echo * complex(math.cos(1.1), math.sin(1.1)), 2.0,
                               0.45 * complex(math.cos(0.04), math.sin(0.04)),
                               0.08 * complex(math.cos(-2.0), math.sin(-2.0)), 3.0,
                               LEAD_SAMPLES + LEAD_FRAC / 256.0)
@@ -916,9 +918,25 @@ def case_steering():
 
 
 # steer_off: odd amplitude in force when steering is switched off, then on again
-STEER_OFF_DECISIONS = ["reference", "revert", "reference", "revert", "reference", "off", "reference"]
+STEER_OFF_DECISIONS = ["reference", "revert", "reference", "revert", "reference", "off", "reference",
+                       "keep", "keep", "revert"]
 STEER_OFF_AMP_STEP  = 45
 STEER_OFF_WINDOW    = 5
+
+# AMP_STEP for the keep of window 7, which moves A from 1,114 to 1,279 (bits 0 to 7 set)
+WIDE_AMP_STEP   = 165
+WIDE_AMPLITUDE  = 1279
+WIDE_AMP_WINDOW = 7
+LOW_BYTE        = 0xFF
+
+
+def assert_restored(results, reads, index, amplitude, phase):
+    """Window `index` reverts to the weight that a kept trial saved, and WEIGHT reads it back."""
+    kept, reverted = results[index - 1], results[index]
+    assert kept.decision == "keep" and (kept.amplitude_before, kept.phase_before) == (amplitude, phase)
+    assert reverted.decision == "revert" and (reverted.amplitude, reverted.phase) == (amplitude, phase)
+    read = reads[index][WEIGHT]
+    assert read.check and read.data == amplitude | phase << 16, (hex(read.data), read.check)
 
 
 def case_steer_off():
@@ -930,21 +948,26 @@ def case_steer_off():
     case.place_samples(start, bursty_gaps(case.rng, count, 0.05, 4))
 
     # window 4 moves A up by an odd step, window 5 ends with steering off, window 6 with it on
+    reads = []
     for window in range(windows):
         if window in (STEER_OFF_WINDOW, STEER_OFF_WINDOW + 1):
             case.control("CTRL", int(window != STEER_OFF_WINDOW), case.near(window * model.WINDOW_PERIOD + 1000))
             case.commit()
-        case.read_window_registers(window, [WEIGHT, WEIGHT_IQ, WINDOWS])
+        if window == WIDE_AMP_WINDOW:
+            case.control("AMP_STEP", WIDE_AMP_STEP, case.near(window * model.WINDOW_PERIOD + 1000))
+            case.commit()
+        reads.append(case.read_window_registers(window, [WEIGHT, WEIGHT_IQ, WINDOWS]))
 
     case.finish()
 
     # Every window holds the same data, and the 64 samples between windows
-    # are zero, so windows differ only by weight. A zero phase step leaves
-    # the weight as it is, so both phase trials equal their reference.
-    paths = standard_channel()
+    # are zero, so windows differ only by weight up to window 8. A zero phase
+    # step leaves the weight as it is, so both phase trials equal their
+    # reference. A stronger echo in window 9 makes its trial lose.
+    channel_at = scripted_channel([standard_channel()] * (windows - 1) + [standard_channel(0.30)])
     transmitter = Transmitter(random.Random(case.rng.getrandbits(32)), lambda m: 1, model.WINDOW_PERIOD // 2)
     main, diversity = make_signal(random.Random(case.rng.getrandbits(32)), len(case.present), transmitter,
-                                  lambda n: paths, NOISE, noise_period=model.WINDOW_PERIOD)
+                                  channel_at, NOISE, noise_period=model.WINDOW_PERIOD)
     for n in range(len(case.present)):
         if n % model.WINDOW_PERIOD >= model.WINDOW_SAMPLES:
             main[n] = diversity[n] = (0, 0)
@@ -960,16 +983,29 @@ def case_steer_off():
     # switched on again, steering measures that weight first and goes on with the amplitude move
     again = results[STEER_OFF_WINDOW + 1]
     assert again.amplitude_before == odd and again.amplitude == odd + STEER_OFF_AMP_STEP
+
+    # a kept move to A = 1,279, and a revert of the next trial that restores it
+    assert results[WIDE_AMP_WINDOW].amplitude == WIDE_AMPLITUDE and WIDE_AMPLITUDE & LOW_BYTE == LOW_BYTE
+    assert_restored(results, reads, WIDE_AMP_WINDOW + 2, WIDE_AMPLITUDE, 0)
     return case
 
 
 # steer_fade: a stale reference after a change of channel, and a silent first window
 FADE_DECISIONS   = ["reference", "keep", "revert", "reference", "keep"]
-SILENT_DECISIONS = ["reference", "revert", "reference", "keep"]
+SILENT_DECISIONS = ["reference", "revert", "reference", "keep", "keep", "revert"]
 FADE_CHANGE      = 2
 FADE_BEFORE      = steering_channel(0.30, diversity_phase=-0.5)
 FADE_AFTER       = steering_channel(0.60, diversity_phase=0.4)
 KEEP_WITHIN      = 3
+
+# PHASE_STEP for the keep of window 3 after the silent window, which moves P
+# from 960 to 767 (bits 0 to 7 set). Windows 4 and 5 have a weaker and a
+# stronger echo, so window 4 keeps that trial and window 5 reverts the next.
+WIDE_PHASE_STEP   = 193
+WIDE_PHASE        = 767
+WIDE_PHASE_WINDOW = 3
+SILENT_CHANNELS   = [FADE_AFTER] * 4 + [steering_channel(0.30, diversity_phase=0.4),
+                                        steering_channel(0.80, diversity_phase=0.4)]
 
 
 def kept_within(results, first, windows):
@@ -994,17 +1030,23 @@ def case_steer_fade():
     high = low + 30
     assert high + 2 < case.present[restart]
     case.core_reset(low, high)
+    silent_reads = []
     for window in range(len(SILENT_DECISIONS)):
-        case.read_window_registers(window, registers, segment=1)
+        if window == WIDE_PHASE_WINDOW:
+            case.control("PHASE_STEP", WIDE_PHASE_STEP, case.near(restart + window * model.WINDOW_PERIOD + 1000))
+            case.commit()
+        silent_reads.append(case.read_window_registers(window, registers, segment=1))
 
     case.finish()
 
     # Segment 0 changes the channel in the gap before window 2. Segment 1
-    # starts with a window of zero input and then keeps the later channel.
+    # starts with a window of zero input and then keeps the later channel
+    # up to window 3.
     fade_channel = scripted_channel([FADE_BEFORE] * FADE_CHANGE + [FADE_AFTER] * (len(FADE_DECISIONS) - FADE_CHANGE))
+    silent_channel = scripted_channel(SILENT_CHANNELS)
 
     def channel_at(n):
-        return fade_channel(n) if n < restart else FADE_AFTER
+        return fade_channel(n) if n < restart else silent_channel(n - restart)
 
     main, diversity = periodic_signal(case, len(case.present), channel_at)
     for n in range(restart, restart + model.WINDOW_SAMPLES):
@@ -1026,6 +1068,10 @@ def case_steer_fade():
     assert not ratio_below(fade[FADE_CHANGE], stale) and not ratio_below(kept, stale)
     assert [window.decision for window in fade] == FADE_DECISIONS
     assert [window.decision for window in silent] == SILENT_DECISIONS
+
+    # a kept move to P = 767, and a revert of the next trial that restores it
+    assert silent[WIDE_PHASE_WINDOW].phase == WIDE_PHASE and WIDE_PHASE & LOW_BYTE == LOW_BYTE
+    assert_restored(silent, silent_reads, WIDE_PHASE_WINDOW + 2, model.AMPLITUDE_UNITY, WIDE_PHASE)
     return case
 
 
@@ -1080,78 +1126,6 @@ def case_acquire():
     early = error_power(core.errors[:ACQUIRE_CHECKED])
     late = error_power(core.errors[first - ACQUIRE_CHECKED:first])
     assert late < 0.5 * early, (early, late)
-    return case
-
-
-# settings_reset: which settings a core reset loads
-SETTINGS_SEGMENT = 400
-
-
-def case_settings_reset():
-    case = Case("settings_reset", 1414)
-    committed = {**ALIGNED, "LMS_SHIFT": 1, "QAM_ORDER": 1}
-    start = case.setup(committed)
-
-    # every core reset falls in a long gap, so that no sample is dropped
-    segments = 5
-    gaps = bursty_gaps(case.rng, segments * SETTINGS_SEGMENT + 100, 0.08, 4)
-    boundaries = [segment * SETTINGS_SEGMENT for segment in range(1, segments)]
-    for boundary in boundaries:
-        gaps[boundary] = 160
-    case.place_samples(start, gaps)
-
-    def gap_start(boundary):
-        return even_at_or_after(max(case.present[boundary - 1] + 2, case.write_free, case.read_free))
-
-    def read_control(name, cycle=None):
-        case.read(CONTROL_BY_NAME[name].address, cycle, check=True)
-
-    # a control write without a commit, then a core reset
-    case.control("DELAY_DIV", 12, case.near(200))
-    low = gap_start(boundaries[0])
-    case.core_reset(low, low + 30)
-    read_control("DELAY_DIV", case.near(boundaries[0] + 50))
-
-    # an AXI reset alone, then a core reset
-    low = case.near(boundaries[0] + 150)
-    case.axi_reset(low, low + 20)
-    read_control("DELAY_DIV")
-    read_control("FRAC")
-    low = gap_start(boundaries[1])
-    case.core_reset(low, low + 30)
-
-    # both resets at once
-    low = gap_start(boundaries[2])
-    case.core_reset(low, low + 40)
-    case.axi_reset(low + 4, low + 24)
-
-    # a commit whose A + 4 falls in a core reset, and a control write during that reset
-    cycle = case.near(boundaries[2] + 100)
-    for name, value in committed.items():
-        case.control(name, value, cycle)
-        cycle = None
-    low = gap_start(boundaries[3])
-    carried = case.commit(low, reinit=True)
-    case.core_reset(low, low + 40)
-    case.control("DELAY_DIV", 12, low + 12)
-
-    # the next commit brings that write
-    case.commit(case.near(boundaries[3] + 200))
-
-    case.finish()
-    case.evaluate(*standard_signal(case, lambda m: 1))
-
-    aligned = settings_from({**reset_values(), **committed})
-    released = [case.release_settings[segment] for segment in range(1, segments)]
-    controls = [case.release_controls[segment].delay_div for segment in range(1, segments)]
-    assert released == [aligned, aligned, model.Settings(), aligned], released
-    assert controls == [12, 0, 0, 12], controls
-    assert carried.carried == 4 and case.models[4].settings[-1].delay_div == 12
-
-    # loading the control registers instead would change the symbols of segments 1, 2 and 4
-    for segment in (1, 2, 4):
-        other = case.symbols_with_release(segment, case.release_controls[segment])
-        assert other != case.models[segment].symbols, segment
     return case
 
 
@@ -1210,20 +1184,40 @@ def case_delays():
     return case
 
 
-def case_core_reset():
-    case = Case("core_reset", 606)
-    start = case.setup({"CTRL": 1, **ALIGNED, "PHASE_STEP": 8, "LMS_SHIFT": 1, "QAM_ORDER": 1})
-    gaps = bursty_gaps(case.rng, 3000, 0.08, 4)
-    low_sample = 2300
-    for n in range(low_sample - 10, low_sample + 120):
+# core_reset_fill: never-written delay-line entries after a core reset, then a
+# core reset in traffic
+FILL_RESET    = 700
+FILL_KEPT     = 900
+RESET_TRAFFIC = 3000
+
+
+def case_core_reset_fill():
+    case = Case("core_reset_fill", 606)
+    start = case.setup({"DELAY_MAIN": 511, "DELAY_DIV": 511, "LMS_SHIFT": 1})
+    gaps = bursty_gaps(case.rng, RESET_TRAFFIC + 700, 0.08, 4)
+    for n in range(RESET_TRAFFIC - 10, RESET_TRAFFIC + 120):
         gaps[n] = 0
     case.place_samples(start, gaps)
 
-    case.read_window_registers(0, [POWER_0, WINDOWS, WEIGHT])
+    # core reset with delays 300 and 511 committed
+    case.control("DELAY_MAIN", 300, case.near(600))
+    case.commit()
+    low = case.near(FILL_RESET)
+    case.core_reset(low, low + 30)
+
+    # settings for the core reset in traffic, once those delays have run for 900 samples
+    cycle = case.near(FILL_RESET + FILL_KEPT + 50)
+    for name, value in {"CTRL": 1, "DELAY_MAIN": 0, **ALIGNED, "PHASE_STEP": 8, "LMS_SHIFT": 1,
+                        "QAM_ORDER": 1}.items():
+        case.control(name, value, cycle)
+        cycle = None
+    traffic_settings = case.commit()
+    window_reads = case.read_window_registers(0, [POWER_0, WINDOWS, WEIGHT], segment=1)
 
     # br_valid stays high across both reset edges
-    low = case.near(low_sample)
+    low = case.near(RESET_TRAFFIC)
     high = low + 60
+    assert max(read.done for read in window_reads.values()) < low
     case.core_reset(low, high)
 
     # A + 4 falls in the reset, so the commit answers OKAY and its MAIN_GAIN
@@ -1249,17 +1243,42 @@ def case_core_reset():
     case.finish()
     case.evaluate(*standard_signal(case, lambda m: 1))
 
+    # delays 300 and 511 from the release read never-written entries as zero
+    filled = case.models[1]
+    assert filled.settings[0].delay_main == 300 and filled.settings[0].delay_div == 511
+    assert traffic_settings.commit_index > FILL_KEPT
+    assert all(value == (0, 0) for value in filled.combined[:301])
+
     # the first samples after the release use the carried commit, later ones the write made in reset
-    assert carried.carried == 1 and case.release_settings[1].main_gain == 1100
-    assert case.models[1].settings[-1].main_gain == 900
-    assert case.symbols_with_release(1, case.release_controls[1]) != case.models[1].symbols
+    assert carried.carried == 2 and case.release_settings[2].main_gain == 1100
+    assert case.models[2].settings[-1].main_gain == 900
+    assert case.symbols_with_release(2, case.release_controls[2]) != case.models[2].symbols
     return case
 
 
-def case_axi_reset():
-    case = Case("axi_reset", 707)
-    start = case.setup({**ALIGNED, "LMS_SHIFT": 1, "QAM_ORDER": 1})
-    case.place_samples(start, bursty_gaps(case.rng, 1700, 0.10, 4))
+# axi_reset_settings: AXI resets in traffic, then the settings that each core reset loads
+SETTINGS_FIRST   = 1500
+SETTINGS_SEGMENT = 400
+
+
+def case_axi_reset_settings():
+    case = Case("axi_reset_settings", 707)
+    committed = {**ALIGNED, "LMS_SHIFT": 1, "QAM_ORDER": 1}
+    start = case.setup(committed)
+
+    # the core resets after SETTINGS_FIRST fall in long gaps, so that no sample is dropped
+    segments = 5
+    gaps = bursty_gaps(case.rng, SETTINGS_FIRST + segments * SETTINGS_SEGMENT + 100, 0.10, 4)
+    boundaries = [SETTINGS_FIRST + segment * SETTINGS_SEGMENT for segment in range(1, segments)]
+    for boundary in boundaries:
+        gaps[boundary] = 160
+    case.place_samples(start, gaps)
+
+    def gap_start(boundary):
+        return even_at_or_after(max(case.present[boundary - 1] + 2, case.write_free, case.read_free))
+
+    def read_control(name, cycle=None):
+        case.read(CONTROL_BY_NAME[name].address, cycle, check=True)
 
     # written but never committed, so the AXI reset throws them away
     case.control("MAIN_GAIN", 900, case.near(300))
@@ -1285,13 +1304,65 @@ def case_axi_reset():
     low = case.near(1250)
     case.core_reset(low, low + 30)
 
+    # the settings of the first release committed again, then a control write without a commit
+    cycle = case.near(SETTINGS_FIRST)
+    for name, value in committed.items():
+        case.control(name, value, cycle)
+        cycle = None
+    case.commit()
+    case.control("DELAY_DIV", 12, case.near(SETTINGS_FIRST + 200))
+    low = gap_start(boundaries[0])
+    case.core_reset(low, low + 30)
+    read_control("DELAY_DIV", case.near(boundaries[0] + 50))
+
+    # an AXI reset alone, then a core reset
+    low = case.near(boundaries[0] + 150)
+    case.axi_reset(low, low + 20)
+    read_control("DELAY_DIV")
+    read_control("FRAC")
+    low = gap_start(boundaries[1])
+    case.core_reset(low, low + 30)
+
+    # both resets at once
+    low = gap_start(boundaries[2])
+    case.core_reset(low, low + 40)
+    case.axi_reset(low + 4, low + 24)
+
+    # a commit whose A + 4 falls in a core reset, and a control write during that reset
+    cycle = case.near(boundaries[2] + 100)
+    for name, value in committed.items():
+        case.control(name, value, cycle)
+        cycle = None
+    low = gap_start(boundaries[3])
+    carried = case.commit(low, reinit=True)
+    case.core_reset(low, low + 40)
+    case.control("DELAY_DIV", 12, low + 12)
+
+    # the next commit brings that write
+    case.commit(case.near(boundaries[3] + 200))
+
     case.finish()
     case.evaluate(*standard_signal(case, lambda m: 1))
 
-    before, after = (core.settings[-1] for core in case.models)
-    assert before.delay_div == LEAD_SAMPLES and after == before
+    # the first release loads the settings in force before it
+    before = case.models[0].settings[-1]
+    assert before.delay_div == LEAD_SAMPLES and case.models[1].settings[0] == before
     assert case.release_controls[1] == model.Settings()
     assert case.symbols_with_release(1, model.Settings()) != case.models[1].symbols
+
+    # the releases after SETTINGS_FIRST
+    later = range(2, 2 + len(boundaries))
+    aligned = settings_from({**reset_values(), **committed})
+    released = [case.release_settings[segment] for segment in later]
+    controls = [case.release_controls[segment].delay_div for segment in later]
+    assert released == [aligned, aligned, model.Settings(), aligned], released
+    assert controls == [12, 0, 0, 12], controls
+    assert carried.carried == later[-1] and case.models[later[-1]].settings[-1].delay_div == 12
+
+    # loading the control registers instead would change the symbols of segments 2, 3 and 5
+    for segment in (2, 3, 5):
+        other = case.symbols_with_release(segment, case.release_controls[segment])
+        assert other != case.models[segment].symbols, segment
     return case
 
 
@@ -1433,27 +1504,8 @@ def case_reinit():
     return case
 
 
-def case_fill():
-    case = Case("fill", 1010)
-    start = case.setup({"DELAY_MAIN": 511, "DELAY_DIV": 511, "LMS_SHIFT": 1})
-    case.place_samples(start, bursty_gaps(case.rng, 1650, 0.08, 4))
-
-    case.control("DELAY_MAIN", 300, case.near(600))
-    case.commit()
-    low = case.near(700)
-    case.core_reset(low, low + 30)
-
-    case.finish()
-    case.evaluate(*standard_signal(case, lambda m: 0))
-
-    after = case.models[1]
-    assert after.sample_count > 900
-    assert all(value == (0, 0) for value in after.combined[:301])
-    return case
-
-
 CASES = [case_workload, case_gaps, case_steering, case_steer_off, case_steer_fade, case_qam, case_delays,
-         case_core_reset, case_axi_reset, case_settings_reset, case_axi, case_reinit, case_fill, case_acquire]
+         case_core_reset_fill, case_axi_reset_settings, case_axi, case_reinit, case_acquire]
 
 
 # --------------------------------------------------------------------------
@@ -1489,7 +1541,7 @@ def main():
         case.write_files()
         total += case.end_cycle
         print(case.summary())
-        if name in ("steering", "steer_fade"):
+        if name in ("steering", "steer_off", "steer_fade"):
             report_steering(case)
         if name in ("workload", "gaps", "acquire"):
             report_convergence(case)
