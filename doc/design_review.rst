@@ -76,7 +76,7 @@ The findings are listed below in the order they were raised.
      - ``s_axi_aclk`` arrives after ``clk``, so core-to-AXI hold repaired with both at 0 fails in silicon.
      - medium
      - Arrival window in the integration notes and in the SDC as source latency.
-     - sign-off timing at both corners with the window in ``constraints/func.sdc``, passed in R04
+     - sign-off timing at both corners with the window in ``constraints/func.sdc``, passed in R06
    * - R10
      - A full complex multiplier per tap for filter and update gives 40,000 to 53,000 cells at 6 taps.
      - high
@@ -86,22 +86,22 @@ The findings are listed below in the order they were raised.
      - At 14 um2 a cell the box starts near 67 %, not 52 %.
      - medium
      - Planning figures of 63.5 um2 a scan flop and 11 um2 a cell; outline from measured area.
-     - utilization check of ``scripts/check_floorplan.py`` on the placed and final DEF, passed in R04
+     - utilization check of ``scripts/check_floorplan.py`` on the placed and final DEF, passed in R06
    * - R12
      - The strip east of the SRAM column cannot hold the interpolator and combiner.
      - medium
      - Farrow and combiner along the column into the bottom bar; regions sized from unit areas.
-     - placement regions from unit areas, and the final route of R04 with 0 violations and no gcell edge short of tracks
+     - placement regions from unit areas, and the final route of R06 with 0 violations and no gcell edge short of tracks
    * - R13
      - With the top's divider running in shift, AXI registers shift on every second pulse and the flush fails.
      - medium
      - A test clock mux feeds the AXI domain from ``clk`` in test mode.
-     - scan shift simulation through every chain of the final netlist (``make scan-flush-final``, 466 to 467 flops a chain), passed
+     - scan shift simulation through every chain of the final netlist (``make scan-flush-final``, 474 to 475 flops a chain), passed
    * - R14
      - Port budgets left out the flop setup time.
      - low
      - Budgets stated net of 0.3 ns setup.
-     - sign-off ``slack`` on the port paths, passed in R04
+     - sign-off ``slack`` on the port paths, passed in R06
    * - R15
      - Normalizing dispersion by total power changes which moves are kept.
      - medium

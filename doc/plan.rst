@@ -42,15 +42,20 @@ figure is planned or derived in the text.
 =====================================  ==========================================================
 Run                                    Content
 =====================================  ==========================================================
-first synthesis (R02)                  synthesis of the RTL at EQ_TAPS = 4 at the slow corner
-                                       (``make synth``), with cell counts by unit
+first synthesis (R02)                  synthesis of the RTL at commit 59e0178 with EQ_TAPS = 4
+                                       at the slow corner (``make synth``), with cell counts by
+                                       unit
 trial netlist                          the netlist of the first synthesis
 placed run of the trial netlist (R03)  the trial netlist through floorplan, scan insertion, power
                                        grid and placement (``make flow-place``), with ideal clocks
                                        and placement parasitics
-final run (R04)                        the trial netlist through clock tree, routing and repair to
-                                       the GDS (``make flow-final``), the hand-off views
-                                       (``make views``) and the sign-off, which passed
+first final run (R04)                  the trial netlist through clock tree, routing and repair to
+                                       the GDS (``make flow-final``) and the sign-off, which
+                                       passed
+final run (R06)                        the synthesis of the RTL at commit dcc1add through every
+                                       stage to the GDS (``make flow-final``), the hand-off views
+                                       (``make views``) and the whole sign-off on commit d5a76d2,
+                                       which passed
 equalizer trials                       synthesis of ``lms_equalizer`` alone at 4, 6, 8 and 10 taps
 6-tap trial (R01)                      synthesis of the block at EQ_TAPS = 6
 =====================================  ==========================================================
@@ -140,7 +145,7 @@ cell (sg13g2_mux2_1), so that case analysis in the constraints has a fixed
 pin to act on.
 
 The registers behind the input registers are clocked through 18 clock
-gates (sg13g2_slgcp_1 in the ``clock_gate`` wrapper, trial netlist). The
+gates (sg13g2_slgcp_1 in the ``clock_gate`` wrapper, netlist of R06). The
 sample step enables them, except in the steering controller, whose gates
 follow the window end.
 
@@ -220,8 +225,8 @@ after the clock tree must cover.
 Hold is repaired after the clock tree, after global routing and once more
 on the routed layout, each time to a margin of 0.1 ns at both corners and
 across the axi_clk window. This margin, held against the SRAMs' long hold
-times and against capture up to 0.6 ns late in axi_clk, takes about 1,100
-hold buffers (1,137 in the final layout of R04).
+times and against capture up to 0.6 ns late in axi_clk, takes about 1,200
+hold buffers (1,195 in the final layout of R06).
 
 The axi_clk window moves setup and hold in opposite directions. A path from
 core_clk to axi_clk has its least setup time when ``s_axi_aclk`` arrives
@@ -235,30 +240,31 @@ one cycle. Across the L these wires run round the SRAM column and the notch
 for up to 2.2 mm (planned). In the placed run of the trial netlist the
 copies stand between 12 and 1,022 um east of the west edge, near the gates
 that they enable, and the farthest is 1.41 mm (Manhattan) from the
-``br_valid`` pin. In R04 the valid broadcast keeps 4.665 ns of setup slack
+``br_valid`` pin. In R06 the valid broadcast keeps 4.849 ns of setup slack
 at the slow corner (broadcast slack and fanout, section 2).
 
 The error register is copied into EQ_TAPS / 2 operand registers, one for
 each complex update multiplier, on the next step. Each copy feeds the four
 real multipliers of its tap pair, 2 x EQ_TAPS real multipliers in all
 (8 at EQ_TAPS = 4). Each hop takes one cycle, the first with wire alone
-and the second with the multiply. In R04 the hop through the multipliers
-keeps 0.757 ns of setup slack at the slow corner.
+and the second with the multiply. In R06 the hop through the multipliers
+keeps 0.602 ns of setup slack at the slow corner.
 
-The sign-off of R04 times the final layout with its own extraction, in
+The sign-off of R06 times the final layout with its own extraction, in
 both modes and at the slow, typical and fast corners, and every path
 meets its budget. Its main timing figures are listed below.
 
 =============  =========  ==========================================================
 Figure         Value      Where
 =============  =========  ==========================================================
-setup slack    +0.526 ns  slow corner, ``s_axi_araddr[2]`` to
-                          ``u_axi.s_axi_rdata[12]``
-hold slack     +0.100 ns  fast corner, ``u_input.sample_main[16]`` to the scan input
-                          of ``u_delay_main.bypass_sample_1[0]``
-clock latency  1.361 ns   mean arrival of core_clk at the slow corner
-clock skew     0.183 ns   sign-off figure
-port skew      0.117 ns   largest offset of a port register from the mean arrival of
+setup slack    +0.181 ns  slow corner, ``u_equalizer.even_tap_i[31]`` to
+                          ``u_axi.s_axi_rdata[4]``
+hold slack     +0.139 ns  fast corner, ``u_delay_div.write_pointer[1]`` to the
+                          address pin ``A_ADDR[1]`` of
+                          ``u_delay_div.u_bank_high.u_macro``
+clock latency  1.440 ns   mean arrival of core_clk at the slow corner
+clock skew     0.125 ns   sign-off figure
+port skew      0.063 ns   largest offset of a port register from the mean arrival of
                           its clock
 =============  =========  ==========================================================
 
@@ -267,7 +273,7 @@ port skew      0.117 ns   largest offset of a port register from the mean arriva
 
 The equalizer's tap count moves the size most. It may be set from 4 to 10
 after trial synthesis, and it is set to the value whose cell count lies
-nearest the planned 32,000. The first synthesis at EQ_TAPS = 4 gives
+nearest the planned 32,000. The first synthesis (R02) at EQ_TAPS = 4 gave
 36,556 cells, and the 6-tap trial (run R01) gave 43,591 cells, so
 EQ_TAPS = 4. Every tap serves the equalizer.
 
@@ -285,8 +291,8 @@ Taps     Cells   Registers  Area (um2)
 Each tap adds about 3,700 cells and 147 registers, with every multiplier
 already serving two taps.
 
-The cells of the first synthesis are listed below by unit. Areas count the
-flops before the scan swap.
+The cells of the first synthesis (R02) are listed below by unit. Areas
+count the flops before the scan swap.
 
 ==================  ======  =========  ==========  ======
 Instance            Cells   Registers  Area (um2)  SRAMs
@@ -311,9 +317,11 @@ total               36,556  3,735      492,185     4
 ==================  ======  =========  ==========  ======
 
 The unit counts leave out the netlist's 533 buffers and 2 tie cells, so the
-trial netlist holds 37,091 standard cells. The final layout of R04 places
-42,900 without fill, after the scan enable tree, tie cells for constant
-inputs, the clock tree, and the repair and hold buffers.
+trial netlist holds 37,091 standard cells. The synthesis of the RTL at
+dcc1add, which R06 lays out, gives 37,001 standard cells with 3,795
+registers. The final layout of R06 places 42,355 without fill, after the
+scan enable tree, tie cells for constant inputs, the clock tree, and the
+repair and hold buffers.
 
 6 Floorplan
 ===========
@@ -327,34 +335,39 @@ is the standard-cell area at 52% utilization plus the SRAMs with their
 halos. The cell area counts every flop at the area of its scan twin,
 because the scan swap follows the floorplan.
 
-The outline is derived below. Figures come from the floorplan stage of R04,
-which gives the same outline as the placed run of the trial netlist, and
-the targets from ``flow/settings.tcl``.
+The outline is derived below. Figures come from the floorplan stage of R06,
+which sizes the outline from the synthesis of the RTL at dcc1add, and the
+targets from ``flow/settings.tcl``. The values are rounded from the exact
+figures of the floorplan stage.
 
 =====================================================  =======================================
 Step                                                   Value
 =====================================================  =======================================
-standard-cell area, flops at scan area                 551,066 um2
-divided by 0.52                                        1,059,742 um2
+standard-cell area, flops at scan area                 554,990 um2
+divided by 0.52                                        1,067,289 um2
 four SRAMs with 10 um halos, 4 x 722.83 x 156.97 um    453,851 um2
-area of the L                                          1,513,593 um2
-bounding box, divided by 0.82                          1,845,845 um2
-core at 1.6 to 1, on 284 rows of 3,580 sites           1,718.40 x 1,073.52 um
-die, with margins of 3.84 and 3.78 um                  1,726.08 x 1,081.08 um
-notch, from (1,035.84, 593.46) to the die corner       690.24 x 487.62 um
-drawn L                                                1,529,456 um2, 82.0% of the die box
-rows after the notch and SRAM cuts                     1,048,799 um2
-utilization of the rows                                52.5% at floorplan, 57.6% in the
-                                                       final layout of R04, fill excluded
+area of the L                                          1,521,140 um2
+bounding box, divided by 0.82                          1,855,049 um2
+core at 1.6 to 1, on 285 rows of 3,589 sites           1,722.72 x 1,077.30 um
+die, with margins of 3.84 and 3.78 um                  1,730.40 x 1,084.86 um
+notch, from (1,038.24, 597.24) to the die corner       692.16 x 487.62 um
+drawn L                                                1,539,731 um2, 82.0% of the die box
+rows after the notch and SRAM cuts                     1,059,013 um2
+utilization of the rows                                52.4% at floorplan, 57.4% in the
+                                                       final layout of R06, fill excluded
 =====================================================  =======================================
 
-The sign-off counts the cells of R04 without fill and the SRAMs against
-the whole core box, notch included, and gives 53.6% of the core.
+The sign-off counts the cells of R06 without fill and the SRAMs against
+the whole core box, notch included, and gives 53.5% of the core.
 
 The planning figures of 63.5 um2 a scan flop and 11 um2 for each other
-cell gave 0.56 mm2 of cells and a box near 1,730 by 1,080 um, within 0.3%
-of the measured die. The outline is recomputed from the measured area at
-RTL freeze, and the pin coordinates follow it.
+cell gave 0.56 mm2 of cells and a box near 1,730 by 1,080 um, within 0.5%
+of each side of the measured die. The outline is recomputed from the
+measured area at RTL freeze, and the pin coordinates follow it. The outline
+above was recomputed in this way from the measured area of the RTL at
+dcc1add. The trial netlist of R03 and R04 had 551,066 um2 of cells at scan
+area and a die of 1,726.08 by 1,081.08 um, in which the placed positions of
+sections 4 and 6.4 are given.
 
 6.2 Notch
 ---------
@@ -381,31 +394,31 @@ In a pair the lower SRAM is mirrored (MX, pins up) and the upper one is not
 (R0, pins down), so both pin rows face one channel of 60.48 um (16 rows).
 The halos take 10 um from each side, which leaves 40.48 um of rows for the
 write data, addresses and read registers. During global placement a region
-over each channel holds the cells on that pair's SRAM pins (193 and 195
-cells in R04, 26% of the channel) and keeps other cells out. The backs of
+over each channel holds the cells on that pair's SRAM pins (196 cells each
+in R06, 26% of the channel) and keeps other cells out. The backs of
 the two pairs meet across two halos.
 
-The SRAM positions in R04 are listed below.
+The SRAM positions in R06 are listed below.
 
 ==================================  ======  ==========  ==============  ==============
 Instance                            Pair    Orient      y from (um)     y to (um)
 ==================================  ======  ==========  ==============  ==============
-u_delay_main.u_bank_high.u_macro    main    MX          378.01          514.98
-u_delay_main.u_bank_low.u_macro     main    R0          575.46          712.43
-u_delay_div.u_bank_high.u_macro     div     MX          732.43          869.40
-u_delay_div.u_bank_low.u_macro      div     R0          929.88          1,066.85
+u_delay_main.u_bank_high.u_macro    main    MX          381.79          518.76
+u_delay_main.u_bank_low.u_macro     main    R0          579.24          716.21
+u_delay_div.u_bank_high.u_macro     div     MX          736.21          873.18
+u_delay_div.u_bank_low.u_macro      div     R0          933.66          1,070.63
 ==================================  ======  ==========  ==============  ==============
 
-With its halos the column spans x = 3.84 to 726.75 um and y = 368.01 to
-1,076.85 um. It leaves 364 um below it for the south-west region.
+With its halos the column spans x = 3.84 to 726.75 um and y = 371.79 to
+1,080.63 um. It leaves 368 um below it for the south-west region.
 
 6.4 Regions
 -----------
 
 Each region is sized from its units' cell area in the first synthesis at
 the core's 52% utilization. The planned regions and the placement of the
-trial netlist are compared below. Placed positions are the 10th to 90th
-percentiles of the unit's cell positions.
+trial netlist (R03) are compared below. Placed positions are the 10th to
+90th percentiles of the unit's cell positions.
 
 =============================================  =============================  ============  =================================
 Region                                         Units                          Area at 52%   Placed run of the trial netlist
@@ -461,15 +474,16 @@ stripes, and TopMetal2 belongs to the top. The SRAMs block Metal1 to Metal4,
 so the step and error wires that pass the column or the notch run in the
 channels or on Metal5 between the supply straps.
 
-In R04 the router lays 1.75 m of wire on Metal1 to Metal5, 0.68 m of it on
-Metal3, with 313,608 vias, and ends with 0 violations. Its global route
-leaves no gcell edge short of tracks. It takes one or two tracks of the
-capacity that the layer adjustments of ``flow/settings.tcl`` hold back for
-pin access on 40 edges, nearly all at the west edge beside the lower main
-SRAM, and its tightest spot, at the south-west corner of the SRAM column,
-reaches 89% of what detailed routing can fill. Sign-off finds 0 DRC errors
-and a clean LVS on the GDS. It checks the SRAMs as black boxes, and runs
-neither the kit's extra rules nor the density rules.
+In R06 the router lays 1.72 m of wire on Metal1 to Metal5, 0.69 m of it on
+Metal3, with 302,872 vias, and ends with 0 violations. Its global route
+leaves no gcell edge short of tracks. After the repair it takes one or two
+tracks of the capacity that the layer adjustments of ``flow/settings.tcl``
+hold back for pin access on 54 edges, most of them at the west edge beside
+the lower main SRAM. Its tightest spot, on the west edge just above the
+south-west corner of the SRAM column, reaches 90% of what detailed routing
+can fill. Sign-off finds 0 DRC errors and a clean LVS on the GDS. It checks
+the SRAMs as black boxes, and runs neither the kit's extra rules nor the
+density rules.
 
 6.7 Power grid
 --------------
@@ -496,10 +510,9 @@ straps of each net across it in either orientation.
 The limit is a static drop of 3% on each rail, counted from the TopMetal1
 pins at the typical corner, which is 36 mV of the 1.2 V supply. The grid is
 sized for a local density of 5 W/mm2 (planned), more than 100 times the
-0.037 W/mm2 average of R04 (56.06 mW over the L). Each
-crossing then feeds 50 um of a rail that serves two rows (7.56 um), that is
-378 um2 and 1.58 mA. The drop is estimated below with the kit's LEF
-resistances.
+0.036 W/mm2 average of R06 (56.10 mW over the L). Each crossing then feeds
+50 um of a rail that serves two rows (7.56 um), that is 378 um2 and 1.58 mA.
+The drop is estimated below with the kit's LEF resistances.
 
 ==================================  ==================================================  ========
 Part                                Derivation                                          Drop
@@ -516,25 +529,26 @@ The hand estimate of about 15 mV at the planned density is 1.2% of the
 supply and leaves 21 mV. Most of it sits in the via stacks, which is why
 the stripes are wide (more cuts) and close (short rails).
 
-Sign-off solves the static drop of the final layout of R04 with every
-TopMetal1 pin held at the supply. The worst drop is 0.515 mV on VSS and
-0.508 mV on VDD, 0.04% of the supply, both at clock buffers. The power
-behind it, 56.06 mW on the workload at the typical corner, is split below
-by kind and by group of cells. Glitch power is left out, because the
+Sign-off solves the static drop of the final layout of R06 with every
+TopMetal1 pin held at the supply. The worst drop is 0.575 mV on VDD, at the
+port buffers of the main branch on the west edge, and 0.539 mV on VSS, at a
+clock buffer beside the SRAM column, both under 0.05% of the supply. The
+power behind them, 56.10 mW on the workload at the typical corner, is split
+below by kind and by group of cells. Glitch power is left out, because the
 activity comes from a simulation without cell delays.
 
 ==========  =========  ===========  =========
 Kind        Power      Group        Power
 ==========  =========  ===========  =========
-internal    39.0 mW    clock tree   8.1 mW
-switching   17.1 mW    registers    24.7 mW
+internal    39.0 mW    clock tree   8.0 mW
+switching   17.1 mW    registers    24.8 mW
 leakage     0.01 mW    logic        16.8 mW
-\-                     SRAMs        6.5 mW
-total       56.06 mW   total        56.06 mW
+\-                     SRAMs        6.4 mW
+total       56.10 mW   total        56.10 mW
 ==========  =========  ===========  =========
 
 The 3% limit is shared between the levels, because their drops add. The
-block's 0.515 mV counts from its TopMetal1 pins, and the drop of the top's
+block's 0.575 mV counts from its TopMetal1 pins, and the drop of the top's
 TopMetal2 grid and supply network down to these pins adds to it, so almost
 all of the 3% is left to the top. The integration notes give what the
 block's stripes add between the top's straps.
@@ -543,12 +557,12 @@ block's stripes add between the top's straps.
 ======
 
 Every flop is a scan flop. The scan stage swaps each flop for its scan
-twin (sg13g2_sdfrbpq_1 or _2 in the trial netlist) after the floorplan and
-before the power grid, and wires its scan enable. After global placement
-the flops are ordered along a path through horizontal bands of five rows,
-west to east and back, and cut into eight chains from ``scan_in[n]`` to
-``scan_out[n]``. The chains may differ by at most 10%.
-In the final netlist of R04 the 3,735 flops form chains of 466 and 467,
+twin (sg13g2_sdfrbpq_1 or _2 in the final netlist of R06) after the
+floorplan and before the power grid, and wires its scan enable. After
+global placement the flops are ordered along a path through horizontal
+bands of five rows, west to east and back, and cut into eight chains from
+``scan_in[n]`` to ``scan_out[n]``. The chains may differ by at most 10%.
+In the final netlist of R06 the 3,795 flops form chains of 474 and 475,
 and a shift simulation flushes every chain (``make scan-flush-final``). A
 chain never ends on the first stage of a reset synchronizer.
 ``scan_en`` reaches the flops through a tree of sg13g2_buf_4 with a fanout

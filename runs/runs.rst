@@ -80,6 +80,16 @@ decided something.
      - 0
      - as R04, figures within the recorded 2 %
      - ``03_first_signoff.rst``
+   * - R06
+     - dcc1add layout, d5a76d2 sign-off
+     - sign-off, SIGNOFF PASS
+     - +0.181
+     - 0.00
+     - +0.139, fast corner
+     - 0
+     - 0
+     - 607,536 um2 of cells, 53.5 % of the core
+     - ``04_review_fixes.rst``
 
 WNS of a synthesis is its own estimate of the layout, not a timing report.
 Overflow at placement comes from a trial global route. Hold before the
