@@ -89,7 +89,17 @@ passed on this layout: scan flush of 8 chains of 474 to 475 flops, the
 four-state run, the floorplan check (52.4% of the rows at the floorplan,
 57.4% as placed without fill), the clock report and the views.
 
-5 Not checked
+5 Clean checkout
+================
+
+Run R07 repeated ``make signoff`` from a clean checkout of ``018b368`` with
+an empty home folder, in 18 min 0 s. It rebuilt synthesis, every layout
+stage and the views, and gave SIGNOFF PASS with the same figures as R06,
+so the record check passed (16 of 16 items). The generated broadcast table
+came out unchanged. Continuous integration (``.ci/run``) passed on the
+same checkout in 6 min 20 s.
+
+6 Not checked
 =============
 
 The DRC ran without the kit's extra rules, as in R04. The long read wire of

@@ -90,6 +90,16 @@ decided something.
      - 0
      - 607,536 um2 of cells, 53.5 % of the core
      - ``04_review_fixes.rst``
+   * - R07
+     - 018b368, clean checkout
+     - ``make signoff``, SIGNOFF PASS
+     - +0.181
+     - 0.00
+     - +0.139, fast corner
+     - 0
+     - 0
+     - as R06, record check passed
+     - ``04_review_fixes.rst``
 
 WNS of a synthesis is its own estimate of the layout, not a timing report.
 Overflow at placement comes from a trial global route. Hold before the
