@@ -84,3 +84,12 @@ load_ff   = 20
 [[goal]]
 figure = "bench_throughput_mbaud"  # FIGURE throughput_mbaud of the workload run
 min    = 66.5
+
+# Outline from the starting utilization, fixed at RTL freeze: 554,990 um2
+# of cells (flops at scan area) / 0.52 + 453,851 um2 of SRAMs with 10 um
+# halos = 1,521,139 um2 of L-shaped core; / 0.82 for the 40% x 45% notch =
+# 1,855,048 um2 of bounding box at 1.6:1 (1,722.8 x 1,076.8 um); with the
+# core margins and row rounding, a die of 1,730.40 x 1,084.86 um.
+[[goal]]
+figure = "die_area_um2"            # bounding box of the L
+max    = 1880000
