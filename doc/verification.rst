@@ -16,7 +16,8 @@ the case generator (``tests/generate_cases.py``) from the bit-exact
 reference model (``model/combiner_equalizer_model.py``). The bench compares
 every symbol bit for bit, every AXI response and read value that the
 specification fixes, the commit sample computed from its own valid pattern,
-and one response per access. The sign-off command runs the bench in
+and one response per access, or none for a write that reaches the slave
+at AXI edge Fa + 1 of an AXI reset. The sign-off command runs the bench in
 Verilator on the RTL and on both netlists, measures coverage and draws
 mutants. ``make sim-bench CASE=name`` runs a case in the four-state
 simulator.
@@ -55,10 +56,13 @@ core_reset_fill     never-written delay-line entries read as zero after a core
                     high across both edges, accesses in the first cycle after it,
                     commits and status reads in reset, a commit overtaken by the
                     reset
-axi_reset_settings  AXI reset alone in traffic, first access after it, then a core
-                    reset that keeps the committed settings, a core reset between
-                    a write and its commit, an AXI reset then a core reset, both
-                    resets at once, a commit overtaken by a core reset
+axi_reset_settings  the reset values from power-up to the first commit, AXI reset
+                    alone in traffic, first access after it, then a core reset
+                    that keeps the committed settings, a core reset between a
+                    write and its commit, an AXI reset then a core reset, both
+                    resets at once, a commit overtaken by a core reset, a COMMIT
+                    at AXI edge Fa + 1 without a response, an overlap of both
+                    resets from R + 1, a core reset alone after it
 axi                 ready held high and toggled, both write orders, back-to-back
                     commits, read and write of one register at one edge, SLVERR
                     cases, strobes
@@ -130,23 +134,73 @@ these assertions was seen to fail on a bad input:
 * ``core_reset_fill`` with a wrong commit index for the commit overtaken by
   the reset makes the bench report that its settings start at sample 0, not 1.
 
-The following are not covered by a run:
-
-* A COMMIT that reaches the slave at the last AXI edge before an AXI reset
-  (Fa + 1), whose response is lost. The case format has no access without
-  a response.
-* The committed settings at power-up. Every case commits before its first
-  sample, so only the clear by both resets at once (``axi_reset_settings``)
-  is seen. The four-state run shows no unknown control output after reset.
-* An overlap of both resets that begins at edge R + 1. The bench's reset
-  edges are even, so it cannot occur there.
-
 Acquisition from reset needs the combined signal within the slicer's
 decision distance, as the specification, section 7.4, states. With a
 combined gain of 0.8, 64-QAM does not acquire from reset in the model, and
 ``acquire`` therefore starts in 16-QAM.
 
-5 Known survivors
+5 Reset corners
+===============
+
+Three corners of the resets and the committed settings, as the
+specification gives them in sections 8 and 9, are run in
+``axi_reset_settings``. They are listed in the table below. The case format
+marks a COMMIT whose response is lost to an AXI reset as an operation of its
+own, and a core reset may be released at an odd edge.
+
+=========================  ====================================================
+Corner                     Part of ``axi_reset_settings``
+=========================  ====================================================
+settings at power-up       No commit before sample 203 of segment 0, while the
+                           control registers hold the aligned settings. These
+                           samples must use the reset values.
+COMMIT at AXI edge Fa + 1  A COMMIT reaches the slave at edge Fa + 1 of an AXI
+                           reset in traffic. The bench checks that it reaches
+                           the slave at that edge and gets no ``bvalid``. Its
+                           DELAY_DIV = 11 must apply from sample 305 of segment
+                           5, and the next release must load it.
+overlap from R + 1         The core is released at an odd edge R, and the AXI
+                           domain is in reset from R + 1. Segment 6 must keep
+                           the settings in force before the reset, and the
+                           core reset alone before segment 7 must load the
+                           reset values.
+=========================  ====================================================
+
+Each check was seen to fail on a bad input, a copy of the case generator
+that expects a wrong outcome. The copies were run with their own assertions
+off, by ``make sim-bench`` on the RTL. The first message of each check is
+given in the table below.
+
+==========================  =============  ==========================================
+Copy of the generator       Check          First message
+==========================  =============  ==========================================
+COMMIT at Fa + 1 undone by  commit index   op 60: commit reached the slave at cycle
+the AXI reset                              4442, its settings start at sample 305,
+                                           expected 0
+COMMIT at Fa + 1 undone by  symbols        symbol 153 of segment 5: expected
+the AXI reset                              (-892, 924), got (-915, 892)
+COMMIT started at Fa        arrival edge   op 60: write with a lost response reached
+                                           the slave at cycle 4440, not at AXI edge
+                                           Fa + 1
+COMMIT started at Fa        no response    op 60: bvalid high for a write whose
+                                           response the AXI reset must discard
+COMMIT started at Fa + 2    arrival edge   op 60: write not at the slave by AXI edge
+                                           Fa + 1 of the AXI reset at cycle 4440
+power-up on the control     symbols        symbol 1 of segment 0: expected
+registers                                  (507, -196), got (642, -268)
+overlap from R + 1 cleared  symbols        symbol 1 of segment 6: expected
+before the release                         (101, -254), got (26, -55)
+overlap taken to end at R   symbols        symbol 1 of segment 7: expected
+                                           (63, -151), got (125, 338)
+==========================  =============  ==========================================
+
+The generator also stops on an assertion when the case no longer shows
+these corners. A setup that commits before the first sample stops it at the
+power-up check. A COMMIT at Fa + 1 that leaves DELAY_DIV at 12, or an AXI
+reset two edges earlier, which makes the overlap begin at R - 1, stops it at
+the check of the settings that each release loads.
+
+6 Known survivors
 =================
 
 Three mutants of the sign-off's draw survive every run. Each was analysed,

@@ -32,6 +32,7 @@ module combiner_equalizer_tb;
   localparam logic [3:0] OP_END        = 4'd7;
   localparam logic [3:0] OP_MARK_START = 4'd8;
   localparam logic [3:0] OP_MARK_STOP  = 4'd9;
+  localparam logic [3:0] OP_WRITE_LOST = 4'd10;
 
   localparam logic [3:0] ENTRY_SYMBOL  = 4'd0;
   localparam logic [3:0] ENTRY_SEGMENT = 4'd1;
@@ -242,7 +243,9 @@ module combiner_equalizer_tb;
   bit           write_reached;
   int           write_edge;
   bit           bready_held;
+  bit           write_lost;
   int           writes_done;
+  int           writes_lost;
 
   // read channel
   bit           read_busy;
@@ -369,7 +372,7 @@ module combiner_equalizer_tb;
         report($sformatf("ops.hex line %0d is out of cycle order", i + 1));
       if (op.kind == OP_END)
         ended = 1;
-      else if (op.kind == 4'd0 || op.kind > OP_MARK_STOP) begin
+      else if (op.kind == 4'd0 || op.kind > OP_WRITE_LOST) begin
         report($sformatf("ops.hex line %0d has kind %0d before any end of run", i + 1, op.kind));
         ended = 1;
       end
@@ -446,7 +449,7 @@ module combiner_equalizer_tb;
     op = operation_t'(op_words[op_next]);
     while (!run_done && int'(op.cycle) == cycle) begin
       case (op.kind)
-        OP_WRITE: begin
+        OP_WRITE, OP_WRITE_LOST: begin
           if (cycle % 2 != 0)
             report($sformatf("op %0d: write at odd cycle", op_next));
           else if (write_busy)
@@ -461,6 +464,7 @@ module combiner_equalizer_tb;
             w_done        = 0;
             write_reached = 0;
             bready_held   = op.ready_lag == LAG_HELD;
+            write_lost    = op.kind == OP_WRITE_LOST;
           end
         end
 
@@ -730,6 +734,9 @@ module combiner_equalizer_tb;
     if (s_axi_bvalid === 1'b1) begin
       if (!(write_busy && write_reached))
         report("bvalid high with no write waiting for its response");
+      else if (write_lost)
+        report($sformatf("op %0d: bvalid high for a write whose response the AXI reset must discard",
+                         write_op));
       else if (s_axi_bready) begin
         if (s_axi_bresp !== write_request.response)
           report($sformatf("op %0d: write to 0x%03h answered %b, expected %b",
@@ -741,9 +748,21 @@ module combiner_equalizer_tb;
         writes_done++;
       end
     end
-    else if (write_busy && write_reached && cycle == write_edge + 2)
+    else if (write_busy && write_reached && !write_lost && cycle == write_edge + 2)
       report($sformatf("op %0d: bvalid low in the cycle after the write reached the slave at cycle %0d",
                        write_op, write_edge));
+
+    // the AXI reset ends a write with a lost response
+    if (write_busy && write_lost && axi_rise_edge == NEVER && cycle >= axi_fall_edge + 4) begin
+      if (!write_reached)
+        report($sformatf("op %0d: write not at the slave by AXI edge Fa + 1 of the AXI reset at cycle %0d",
+                         write_op, axi_fall_edge));
+      write_busy    = 0;
+      write_reached = 0;
+      aw_done       = 0;
+      w_done        = 0;
+      writes_lost++;
+    end
 
     // write address and data
     if (s_axi_awvalid && s_axi_awready === 1'b1)
@@ -753,6 +772,9 @@ module combiner_equalizer_tb;
     if (write_busy && aw_done && w_done && !write_reached) begin
       write_reached = 1;
       write_edge    = cycle;
+      if (write_lost && !(axi_rise_edge == NEVER && cycle == axi_fall_edge + 2))
+        report($sformatf("op %0d: write with a lost response reached the slave at cycle %0d, not at AXI edge Fa + 1",
+                         write_op, cycle));
       if (write_request.address[11:2] == WORD_COMMIT && write_request.response == RESP_OKAY) begin
         commit_edges.push_back(cycle + 4);
         commit_ops.push_back(write_op);
@@ -895,8 +917,9 @@ module combiner_equalizer_tb;
       end
     end
 
-    $display("cycles %0d, samples accepted %0d, symbols checked %0d, writes %0d, reads %0d, commits %0d, over a reset %0d",
-             cycle, accepted_total, symbols_checked, writes_done, reads_done, commits_checked, commits_carried);
+    $display("cycles %0d, samples accepted %0d, symbols checked %0d, writes %0d, reads %0d, commits %0d, over a reset %0d, responses lost %0d",
+             cycle, accepted_total, symbols_checked, writes_done, reads_done, commits_checked, commits_carried,
+             writes_lost);
     for (int d = 0; d < MAX_OFFSET; d++)
       if (timing_known && offset_alive[d])
         $display("symbol timing: latency %0d steps, eq_valid %0d cycles after the accepting edge",
@@ -974,7 +997,9 @@ module combiner_equalizer_tb;
     write_reached     = 0;
     write_edge        = 0;
     bready_held       = 0;
+    write_lost        = 0;
     writes_done       = 0;
+    writes_lost       = 0;
     read_busy         = 0;
     read_op           = 0;
     read_request      = '0;

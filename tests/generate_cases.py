@@ -106,6 +106,7 @@ AXI_RESET_HIGH  = 6
 END_OF_RUN      = 7
 MARK_START      = 8
 MARK_STOP       = 9
+WRITE_LOST      = 10
 
 HELD_HIGH = 15
 
@@ -370,7 +371,7 @@ class Case:
         self.read_free = cycle + 4
 
     def core_reset(self, low, high):
-        assert low % 2 == 0 and high % 2 == 0 and high > low + 4
+        assert low % 2 == 0 and high > low + 4
         self.core_resets.append(Reset(low, high))
         self.operations.append(Operation(low, CORE_RESET_LOW))
         self.operations.append(Operation(high, CORE_RESET_HIGH))
@@ -383,6 +384,15 @@ class Case:
         self.operations.append(Operation(high, AXI_RESET_HIGH))
         self.write_free = high + 4
         self.read_free = high + 4
+
+    def commit_at_axi_reset(self, low):
+        """COMMIT that reaches the slave at edge Fa + 1 of the AXI reset falling at `low`."""
+        assert any(reset.low == low for reset in self.axi_resets)
+        reach = low + 2
+        operation = Operation(reach, WRITE_LOST, address=COMMIT, wstrb=0xF, ready_lag=HELD_HIGH, reach=reach,
+                              done=reach)
+        self.operations.append(operation)
+        return operation
 
     # AXI operations
     def first_reach(self, cycle):
@@ -455,7 +465,7 @@ class Case:
             self.read(TAP_BASE + 4 * t, cycle)
             cycle = None
 
-    def setup(self, values, axi_release=POWER_UP_RELEASE):
+    def setup(self, values, axi_release=POWER_UP_RELEASE, commit=True):
         """Release the AXI reset, write the control registers, release the core and commit."""
         self.release_axi(axi_release)
         cycle = axi_release + 8
@@ -464,10 +474,12 @@ class Case:
             cycle = None
         core_release = even_at_or_after(self.write_free + 4)
         self.release_core(core_release)
+        if not commit:
+            return core_release + 2
 
         # The core reloads only committed settings, and a COMMIT is refused up to R + 1.
-        commit = self.commit(core_release + 2)
-        return commit.reach + COMMIT_APPLY_CYCLES
+        first = self.commit(core_release + 2)
+        return first.reach + COMMIT_APPLY_CYCLES
 
     def finish(self, extra_cycles=END_MARGIN_CYCLES):
         last_operation = max(operation.done for operation in self.operations)
@@ -491,15 +503,15 @@ class Case:
         for operation in self.operations:
             if operation.kind == READ:
                 reads_at[operation.reach].append(operation)
-            elif operation.kind == WRITE:
+            elif operation.kind in (WRITE, WRITE_LOST):
                 writes_at[operation.reach].append(operation)
         samples_at = {cycle: index for index, cycle in enumerate(self.present)}
         releases = {reset.high: number for number, reset in enumerate(self.core_resets)}
-        axi_lows = {reset.low for reset in self.axi_resets}
+        axi_clears = {reset.low + 4 for reset in self.axi_resets}
 
         clears = self.settings_clears()
 
-        cycles = sorted(set(reads_at) | set(writes_at) | set(samples_at) | set(releases) | axi_lows | clears)
+        cycles = sorted(set(reads_at) | set(writes_at) | set(samples_at) | set(releases) | axi_clears | clears)
         self.control_values = reset_values()
         self.committed = reset_values()
         self.release_settings = {}
@@ -509,7 +521,7 @@ class Case:
         in_force = {}
 
         for cycle in cycles:
-            if cycle in axi_lows:
+            if cycle in axi_clears:
                 self.control_values = reset_values()
             if cycle in clears:
                 self.committed = reset_values()
@@ -517,7 +529,7 @@ class Case:
                 assert not self.in_axi_reset(cycle)
                 self.evaluate_read(operation, cycle)
             for operation in writes_at[cycle]:
-                assert not self.in_axi_reset(cycle)
+                assert operation.kind == WRITE_LOST or not self.in_axi_reset(cycle)
                 commit = self.evaluate_write(operation, cycle)
                 if commit is not None:
                     pending.append(commit)
@@ -528,7 +540,8 @@ class Case:
                 self.release_controls[releases[cycle]] = settings_from(self.control_values)
 
         for operation in self.operations:
-            if operation.kind == WRITE and operation.address & 0xFFC == COMMIT and operation.response == OKAY:
+            if operation.kind in (WRITE, WRITE_LOST) and operation.address & 0xFFC == COMMIT and \
+                    operation.response == OKAY:
                 if operation.carried is None:
                     assert operation.applied, (self.name, "commit never used", operation.cycle)
                 else:
@@ -545,12 +558,15 @@ class Case:
 
     def symbols_with_release(self, segment, settings):
         """Symbols of a segment if its release had loaded `settings` instead."""
+        return self.symbols_instead(segment, self.release_settings[segment], settings)
+
+    def symbols_instead(self, segment, used, settings):
+        """Symbols of a segment if the samples that use the settings object `used` had used `settings`."""
         core = self.models[segment]
-        loaded = self.release_settings[segment]
         reinit_samples = {2 * k for k in core.reinit_symbols[1:]}
         other = model.CombinerEqualizerModel(EQ_TAPS)
         for n, (index, _) in enumerate(self.accepted()[segment]):
-            in_force = settings if core.settings[n] is loaded else core.settings[n]
+            in_force = settings if core.settings[n] is used else core.settings[n]
             other.push(self.main[index], self.diversity[index], in_force, n in reinit_samples)
         return other.symbols
 
@@ -1259,15 +1275,19 @@ def case_core_reset_fill():
 # axi_reset_settings: AXI resets in traffic, then the settings that each core reset loads
 SETTINGS_FIRST   = 1500
 SETTINGS_SEGMENT = 400
+POWER_UP_COMMIT  = 200
+
+# committed settings that were never reset and start at zero
+ZERO_SETTINGS = model.Settings(main_gain=0, phase_step=0, amp_step=0, lms_shift=0)
 
 
 def case_axi_reset_settings():
     case = Case("axi_reset_settings", 707)
     committed = {**ALIGNED, "LMS_SHIFT": 1, "QAM_ORDER": 1}
-    start = case.setup(committed)
+    start = case.setup(committed, commit=False)
 
     # the core resets after SETTINGS_FIRST fall in long gaps, so that no sample is dropped
-    segments = 5
+    segments = 7
     gaps = bursty_gaps(case.rng, SETTINGS_FIRST + segments * SETTINGS_SEGMENT + 100, 0.10, 4)
     boundaries = [SETTINGS_FIRST + segment * SETTINGS_SEGMENT for segment in range(1, segments)]
     for boundary in boundaries:
@@ -1279,6 +1299,9 @@ def case_axi_reset_settings():
 
     def read_control(name, cycle=None):
         case.read(CONTROL_BY_NAME[name].address, cycle, check=True)
+
+    # the power-up values are in force up to the first commit
+    first_commit = case.commit(case.near(POWER_UP_COMMIT))
 
     # written but never committed, so the AXI reset throws them away
     case.control("MAIN_GAIN", 900, case.near(300))
@@ -1341,8 +1364,35 @@ def case_axi_reset_settings():
     # the next commit brings that write
     case.commit(case.near(boundaries[3] + 200))
 
+    # a COMMIT at edge Fa + 1 of an AXI reset in traffic applies without a response
+    case.control("DELAY_DIV", LEAD_SAMPLES, case.near(boundaries[3] + 260))
+    low = case.near(boundaries[3] + 300)
+    case.axi_reset(low, low + 20)
+    lost = case.commit_at_axi_reset(low)
+    read_control("DELAY_DIV")
+
+    # The core is released at an odd edge R and the AXI domain enters its
+    # reset at R + 1, so the overlap clears the committed settings after the
+    # release has loaded them.
+    low = gap_start(boundaries[4])
+    high = low + 31
+    case.core_reset(low, high)
+    case.axi_reset(high - 3, high + 17)
+    assert high + 2 < case.present[boundaries[4]]
+
+    # a core reset alone, which loads the cleared settings
+    low = gap_start(boundaries[5])
+    case.core_reset(low, low + 30)
+
     case.finish()
     case.evaluate(*standard_signal(case, lambda m: 1))
+
+    # power-up runs on the reset values, not on the control registers or on zeros
+    aligned = settings_from({**reset_values(), **committed})
+    assert case.release_settings[0] == model.Settings() and case.release_controls[0] == aligned
+    assert first_commit.commit_index > 0 and case.models[0].settings[0] is case.release_settings[0]
+    for settings in (case.release_controls[0], ZERO_SETTINGS):
+        assert case.symbols_with_release(0, settings) != case.models[0].symbols, settings
 
     # the first release loads the settings in force before it
     before = case.models[0].settings[-1]
@@ -1352,12 +1402,22 @@ def case_axi_reset_settings():
 
     # the releases after SETTINGS_FIRST
     later = range(2, 2 + len(boundaries))
-    aligned = settings_from({**reset_values(), **committed})
     released = [case.release_settings[segment] for segment in later]
     controls = [case.release_controls[segment].delay_div for segment in later]
-    assert released == [aligned, aligned, model.Settings(), aligned], released
-    assert controls == [12, 0, 0, 12], controls
-    assert carried.carried == later[-1] and case.models[later[-1]].settings[-1].delay_div == 12
+    assert released == [aligned, aligned, model.Settings(), aligned, aligned, model.Settings()], released
+    assert controls == [12, 0, 0, 12, 0, 0], controls
+    assert carried.carried == 5 and case.models[5].settings[lost.commit_index - 1].delay_div == 12
+
+    # the COMMIT without a response moves DELAY_DIV from 12 to 11 in traffic
+    replaced = case.models[5].settings[lost.commit_index - 1]
+    assert lost.applied and lost.settings == aligned and lost.commit_index > 0
+    assert case.symbols_instead(5, lost.settings, replaced) != case.models[5].symbols
+
+    # the overlap begins at R + 1: segment 6 keeps the settings, segment 7 gets the reset values
+    overlap = case.core_resets[6]
+    assert overlap.high % 2 == 1 and overlap.high + 1 in case.settings_clears()
+    assert case.symbols_with_release(6, model.Settings()) != case.models[6].symbols
+    assert case.symbols_with_release(7, aligned) != case.models[7].symbols
 
     # loading the control registers instead would change the symbols of segments 2, 3 and 5
     for segment in (2, 3, 5):
