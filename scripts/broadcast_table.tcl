@@ -43,12 +43,14 @@ proc endpoints {registers} {
   return $found
 }
 
+# An empty list of sources takes every path to the endpoints.
 proc worst_slack {sources ends delay} {
-  set slacks [lmap path [find_timing_paths -from $sources -to $ends -path_delay $delay -group_path_count 1] {
+  set from [expr {[llength $sources] ? [list -from $sources] : {}}]
+  set slacks [lmap path [find_timing_paths {*}$from -to $ends -path_delay $delay -group_path_count 1] {
     get_property $path slack
   }]
   if {$slacks eq {}} {
-    error "no timed path from the broadcast registers ($delay)"
+    error "no timed path to [llength $ends] endpoints ($delay)"
   }
   return [tcl::mathfunc::min {*}$slacks]
 }
@@ -88,6 +90,94 @@ proc measure {name sources} {
 }
 
 # --------------------------------------------------------------------------
+# Clock gates
+# --------------------------------------------------------------------------
+
+set gate_enable_pin GATE
+
+# registers, SRAMs and clock gates on the clock below a pin
+proc clock_fanout {pin} {
+  set found [dict create registers {} srams {} gates {}]
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq {}} {
+    return $found
+  }
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set cell     [get_cells -of_objects $load]
+    set lib_cell [get_lib_cells -of_objects $cell]
+    set clock    [get_property $load is_register_clock]
+    if {[get_property $cell ref_name] eq $::antenna_diode} {
+      continue
+    } elseif {[get_property $cell is_clock_gate]} {
+      dict lappend found gates [get_full_name $cell]
+    } elseif {$clock && ([get_property $cell is_memory] || [get_property $cell is_macro])} {
+      dict lappend found srams [get_full_name $cell]
+    } elseif {$clock && [get_property $cell is_sequential]} {
+      dict lappend found registers [get_full_name $cell]
+    } elseif {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+      dict for {kind names} [clock_fanout [get_pins -of_objects $cell -filter "direction == output"]] {
+        dict lappend found $kind {*}$names
+      }
+    } else {
+      error "the clock below [get_full_name $pin] reaches [get_full_name $load], which neither takes the clock nor passes it on"
+    }
+  }
+  return $found
+}
+
+# Each clock gate that a broadcast enables gets its fan-out and the slack
+# at its enable, both from the broadcast and from any source. Every other
+# register or SRAM endpoint is enabled directly.
+proc enables {name sources} {
+  set lines  {}
+  set gated  {}
+  set direct {}
+  set srams  {}
+
+  foreach pin [endpoints $sources] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_clock_gate]} {
+      if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+        set kind sram
+        lappend srams [get_full_name $cell]
+      } else {
+        set kind register
+        lappend direct [get_full_name $cell]
+      }
+      lappend lines [format "direct %s %s kind %s setup %.3f hold %.3f" $name [get_full_name $pin] $kind \
+        [worst_slack $sources $pin max] [worst_slack $sources $pin min]]
+      continue
+    }
+
+    if {[get_property $pin name] ne $::gate_enable_pin} {
+      error "broadcast $name reaches [get_full_name $pin], not the enable of the clock gate"
+    }
+    set fanout [clock_fanout [get_pins -of_objects $cell -filter "direction == output"]]
+    set registers [lsort -unique [dict get $fanout registers]]
+    set behind    [lsort -unique [dict get $fanout srams]]
+    if {[llength $registers] + [llength $behind] == 0} {
+      error "clock gate [get_full_name $cell] has no register or SRAM behind it"
+    }
+    lappend gated {*}$registers
+    lappend srams {*}$behind
+    lappend lines [format "gate %s %s registers %d srams %d gates %d setup %.3f hold %.3f check_setup %.3f check_hold %.3f" \
+      $name [get_full_name $cell] [llength $registers] [llength $behind] [llength [lsort -unique [dict get $fanout gates]]] \
+      [worst_slack $sources $pin max] [worst_slack $sources $pin min] [worst_slack {} $pin max] [worst_slack {} $pin min]]
+  }
+
+  set gated  [lsort -unique $gated]
+  set direct [lsort -unique $direct]
+  set both   [llength [lsort -unique [concat $gated $direct]]]
+  lappend lines [format "enabled %s gated %d direct %d overlap %d registers %d srams %d" $name \
+    [llength $gated] [llength $direct] [expr {[llength $gated] + [llength $direct] - $both}] $both \
+    [llength [lsort -unique $srams]]]
+  return $lines
+}
+
+# --------------------------------------------------------------------------
 # Broadcasts
 # --------------------------------------------------------------------------
 
@@ -107,6 +197,7 @@ set lines [list \
   [measure step         $step_registers] \
   [measure error        $error_registers] \
   [measure error_copies $error_copies]]
+lappend lines {*}[enables step $step_registers]
 
 set channel [open $report_file w]
 puts $channel [join $lines "\n"]
