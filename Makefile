@@ -56,6 +56,8 @@ synth: $(SYNTH_NETLIST)
 
 -include flow/stages.mk
 -include flow/views.mk
+-include flow/pictures.mk
+-include flow/counts.mk
 
 # --------------------------------------------------------------------------
 # Equivalence
@@ -111,7 +113,28 @@ flow-check-final: $(FLOW_DIR)/final.def
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/final.def
 
 signoff:
-	scripts/ci_steps.sh signoff-run scan-flush-final four-state flow-check-final clock-report broadcast-table views
+	scripts/ci_steps.sh supply-sources-check signoff-run scan-flush-final four-state flow-check-final clock-report broadcast-table views
+
+# The sign-off feeds the grid where the top's straps cross its stripes. The
+# points follow the grid, so the committed list must match the layout's.
+.PHONY: supply-sources supply-sources-check drc-full
+
+SUPPLY_SOURCES := signoff/$(TOP).supply.toml
+
+supply-sources: $(FLOW_DIR)/final.def
+	$(PYTHON) scripts/supply_sources.py $(FLOW_DIR)/final.def --output $(SUPPLY_SOURCES)
+
+supply-sources-check: $(FLOW_DIR)/final.def
+	@mkdir -p $(BUILD)
+	$(PYTHON) scripts/supply_sources.py $(FLOW_DIR)/final.def --output $(BUILD)/supply_sources.toml
+	diff -u $(SUPPLY_SOURCES) $(BUILD)/supply_sources.toml
+
+# The kit's extra rules, which a release of this size leaves out, run on
+# the final layout from a copy of the configuration that keeps them.
+drc-full: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	@mkdir -p $(BUILD)/drc_full
+	grep -v '^extra_rules' $(SIGNOFF_CONFIG) > $(BUILD)/drc_full/$(TOP).toml
+	signoff run $(BUILD)/drc_full/$(TOP).toml --only drc --out $(BUILD)/drc_full/run
 
 # --------------------------------------------------------------------------
 # Help
@@ -124,11 +147,18 @@ help:
 	@echo "make flow-check    floorplan and scan targets on the placed design"
 	@echo "make flow-picture  doc/layout_placed.png"
 	@echo "make flow-final    layout to the GDS: clock tree, route, ECO, finish"
+	@echo "make flow-picture-units       doc/layout_units.png, cells by unit and the worst path"
+	@echo "make flow-picture-congestion  doc/layout_congestion.png, global-route congestion"
+	@echo "make stage-counts  violations by class at each stage, into runs/stage_counts.rst (RUN=Rnn)"
 	@echo "make views         hand-off views into build/views"
+	@echo "make views-commit  copies the LEF and both Liberty views into views/"
+	@echo "make handoff-check a minimal top reads the views; handoff-check-bad must fail"
 	@echo "make clock-report  skew and insertion delay per clock and corner"
 	@echo "make broadcast-table  doc/broadcast_table.rst"
 	@echo "make ci            the checks of continuous integration"
 	@echo "make signoff       the whole sign-off and the project's own checks"
+	@echo "make drc-full      the sign-off's DRC with the kit's extra rules"
+	@echo "make supply-sources  feed points of the top's straps for the sign-off"
 	@echo "make help     this list"
 	@echo
 	@echo "A stage reruns when the sums of its inputs and settings change (STAGE/inputs.sum)."

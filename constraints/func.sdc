@@ -42,6 +42,15 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # --------------------------------------------------------------------------
+# Design rules
+# --------------------------------------------------------------------------
+
+# Repair holds every net to 1.0 ns of transition at the slow corner, well
+# inside the library's 2.5 ns. At a 7.5 ns period a slower edge means a weak
+# driver on a long wire, whose delay then swings widely with load and corner.
+set_max_transition 1.0 [current_design]
+
+# --------------------------------------------------------------------------
 # Drivers and loads
 # --------------------------------------------------------------------------
 

@@ -32,6 +32,14 @@ set_timing_derate -late  -net_delay  1.05
 set_case_analysis 1 [get_ports test_mode]
 
 # --------------------------------------------------------------------------
+# Design rules
+# --------------------------------------------------------------------------
+
+# The nets are those of functional mode, so they are held to its limit of
+# 1.0 ns of transition here too.
+set_max_transition 1.0 [current_design]
+
+# --------------------------------------------------------------------------
 # Drivers and loads
 # --------------------------------------------------------------------------
 

@@ -38,7 +38,7 @@ set_propagated_clock [all_clocks]
 # --------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 detailed_placement
 
 estimate_parasitics -placement
@@ -49,7 +49,7 @@ detailed_placement
 # comes 0 to 0.6 ns after core_clk, so the margin is repaired at both
 # corners across that window.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 

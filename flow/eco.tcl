@@ -52,9 +52,9 @@ set before [net_pins]
 remove_fillers
 global_route -start_incremental
 
-repair_design
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 

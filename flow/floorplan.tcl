@@ -69,10 +69,6 @@ set sram_area   [expr {4 * ($sram_width + 2 * $sram_halo) * ($sram_height + 2 * 
 
 set outline_area [expr {$cell_area / $utilization + $sram_area}]
 set box_area     [expr {$outline_area / (1.0 - $notch_width * $notch_height)}]
-set core_height  [snap [expr {sqrt($box_area / $aspect_ratio)}] $row_height]
-set core_width   [snap [expr {$aspect_ratio * sqrt($box_area / $aspect_ratio)}] $site_width]
-set die_width    [expr {$core_width + 2 * $core_margin_x}]
-set die_height   [expr {$core_height + 2 * $core_margin_y}]
 
 # The notch corner sits one margin beyond a row and a site boundary, so the
 # rows below and beside it end exactly one margin short of it.
@@ -80,7 +76,8 @@ set notch_x [expr {2 * $core_margin_x + [snap [expr {$die_width * (1.0 - $notch_
 set notch_y [expr {2 * $core_margin_y + [snap [expr {$die_height * (1.0 - $notch_height) - 2 * $core_margin_y}] $row_height]}]
 
 puts [format "sizing: cells %.0f um2 (flops at scan area), SRAMs with halos %.0f um2" $cell_area $sram_area]
-puts [format "sizing: L %.0f um2, die %.2f x %.2f um, notch from (%.2f, %.2f)" $outline_area $die_width $die_height $notch_x $notch_y]
+puts [format "sizing: L %.0f um2 needed, bounding box %.0f um2" $outline_area $box_area]
+puts [format "sizing: die %.2f x %.2f um fixed, notch from (%.2f, %.2f)" $die_width $die_height $notch_x $notch_y]
 
 # --------------------------------------------------------------------------
 # Die, rows and tracks
@@ -281,7 +278,10 @@ place_port_row br_valid west [expr {$main_upper + $sram_height + $sram_halo}] 0
 set ports [concat eq_valid [port_names eq_i*] [port_names eq_q*]]
 place_port_row $ports notch [expr {$notch_y + 10.0}] $notch_pin_pitch
 
-# AXI under the west column, then clocks, resets, test and scan
+# The AXI slave reads most of its status words from the equalizer below the
+# notch and from the detectors west of it. Its pins are centred on the
+# notch's inner edge, so that the read multiplexer lies between its sources
+# and no word crosses the die. Clocks, resets, test and scan come west of it.
 set axi_ports {s_axi_aclk s_axi_aresetn}
 foreach pattern {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*} {
   foreach port [port_names $pattern] {
@@ -290,10 +290,11 @@ foreach pattern {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*} {
     }
   }
 }
-place_port_row $axi_ports south [expr {$sram_x + 40.0}] $south_pin_pitch
+set axi_start [expr {$notch_x - ([llength $axi_ports] - 1) * $south_pin_pitch / 2.0}]
+place_port_row $axi_ports south $axi_start $south_pin_pitch
 
 set ports [concat clk rst_n test_mode scan_en [port_names scan_in*] [port_names scan_out*]]
-place_port_row $ports south [expr {$sram_x + $sram_width + 40.0}] $south_pin_pitch
+place_port_row $ports south [expr {$axi_start - 20.0 - [llength $ports] * $south_pin_pitch}] $south_pin_pitch
 
 foreach bterm [$block getBTerms] {
   if {[llength [$bterm getBPins]] == 0} {
@@ -312,8 +313,8 @@ foreach row [$block getRows] {
 }
 set reached [expr {$cell_area / $rows_area}]
 puts [format "utilization: %.4f of %.0f um2 of rows" $reached $rows_area]
-if {abs($reached - $utilization) > $utilization_tol} {
-  error "utilization $reached misses $utilization by more than $utilization_tol"
+if {$reached > $utilization + $utilization_tol} {
+  error "utilization $reached exceeds $utilization by more than $utilization_tol"
 }
 
 write_db $flow_dir/floorplan.odb

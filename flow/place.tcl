@@ -16,7 +16,45 @@ set_wire_rc -signal -layers {Metal3 Metal2}
 set_wire_rc -clock  -layers {Metal5 Metal4}
 set_timing_derate -late  1.05
 set_timing_derate -early 0.95
-set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp}
+set_dont_use [concat $dont_use_cells $delay_cells]
+
+# --------------------------------------------------------------------------
+# Tie cells
+# --------------------------------------------------------------------------
+
+# Synthesis leaves one tie cell for each value, which reaches the reset pins
+# of every register without a reset. The timer takes such a constant net as
+# having no slew, so repair would string buffers along it unchecked. Each
+# load gets a tie cell of its own, which the placer puts beside it, and
+# those nets stay as they are.
+# Buffers behind a tie, which synthesis leaves on the SRAMs' constant pins,
+# go first, so that every constant load meets its own tie.
+proc tied_buffers {} {
+  set names {}
+  foreach tie [get_cells -filter "ref_name =~ $::tie_pattern"] {
+    set net [get_nets -of_objects [get_pins -of_objects $tie -filter "direction == output"]]
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+        lappend names [get_full_name $cell]
+      }
+    }
+  }
+  return $names
+}
+for {set names [tied_buffers]} {$names ne {}} {set names [tied_buffers]} {
+  remove_buffers {*}$names
+}
+
+foreach tie_port {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
+  repair_tie_fanout $tie_port
+}
+set tie_nets {}
+foreach tie [get_cells -filter "ref_name =~ $tie_pattern"] {
+  lappend tie_nets {*}[get_nets -of_objects [get_pins -of_objects $tie -filter "direction == output"]]
+}
+set_dont_touch $tie_nets
+puts "ties: [llength $tie_nets] tie nets"
 
 # --------------------------------------------------------------------------
 # Global placement
@@ -121,9 +159,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   # port has left them.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old_net  [$scan_out getNet]
+  if {$old_net ne "NULL"} {
+    $old_net setDoNotTouch 0
+  }
   $scan_out disconnect
   $scan_out connect $previous
   while {$old_net ne "NULL" && [$old_net getBTermCount] == 0 && [llength [$old_net getITerms]] <= 1} {
+    $old_net setDoNotTouch 0
     set input "NULL"
     if {[llength [$old_net getITerms]] == 1} {
       if {![[lindex [$old_net getITerms] 0] isOutputSignal]} {
@@ -133,6 +175,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       foreach iterm [$driver getITerms] {
         if {[$iterm isInputSignal]} {
           set input [$iterm getNet]
+          $input setDoNotTouch 0
         }
       }
       odb::dbInst_destroy $driver
@@ -229,15 +272,47 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 insert_buffer -net s_axi_aclk -buffer_cell $port_buffer -buffer_name axi_clock_port -net_name axi_clock_port
 
 # --------------------------------------------------------------------------
+# Antenna diodes at the inputs
+# --------------------------------------------------------------------------
+
+# A top-level net into an input ends on a gate of this block, which the
+# top's antenna check cannot see in the abstract. Each input net gets a
+# diode at its pin, beside the port buffer, so that no such net can charge
+# the gate whatever its length.
+set diode_master [$db findMaster $antenna_diode]
+set core         [$block getCoreArea]
+set diodes       0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    error "input [$bterm getName] has no net"
+  }
+  set name  [string map {[ _ ] _} "port_diode_[$bterm getName]"]
+  set diode [odb::dbInst_create $block $diode_master $name]
+  [$diode findITerm A] connect $net
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr diodes
+}
+puts "antenna: $diodes diodes at input pins"
+
+# --------------------------------------------------------------------------
 # Repair and legalization
 # --------------------------------------------------------------------------
 
+
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 
@@ -256,7 +331,9 @@ if {![check_setup -verbose -unconstrained_endpoints]} {
   error "unconstrained endpoints"
 }
 
-set fanout [llength [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]] -filter "direction == input"]]
+# the pin's antenna diode is no load of the tree
+set loads  [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]] -filter "direction == input"]
+set fanout [llength [lsearch -all -inline -not [lmap pin $loads {get_property [get_cells -of_objects $pin] ref_name}] $antenna_diode]]
 if {$fanout > 8} {
   error "scan_en drives $fanout pins without a buffer tree"
 }

@@ -27,9 +27,9 @@ report_corners global_route
 # --------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/route_congestion.rpt
 
@@ -44,6 +44,8 @@ repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_placement -verbose
 set antennas [check_antennas -report_file $flow_dir/antenna_global.rpt]
 puts "antennas on global routes: $antennas"
+
+write_db $flow_dir/global_route.odb
 
 # --------------------------------------------------------------------------
 # Detailed route

@@ -60,6 +60,11 @@ set notch_skin      0.21
 set core_margin_x   3.84
 set core_margin_y   3.78
 
+# The outline was sized at RTL freeze (dcc1add) from the cells at scan area
+# and the utilization above, and stays fixed from there on.
+set die_width       1730.40
+set die_height      1084.86
+
 # --------------------------------------------------------------------------
 # SRAM column
 # --------------------------------------------------------------------------
@@ -112,8 +117,22 @@ set async_inputs    {rst_n s_axi_aresetn}
 set clock_fanout    8
 set clock_max_skew  0.15
 set clock_cells     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set setup_margin    0.10
-set hold_margin     0.10
+
+# Setup repair aims past the 0.3 ns band in which an endpoint counts as
+# near-critical, and hold repair leaves 0.12 ns for the sign-off's own
+# extraction and corners.
+set setup_margin    0.30
+set hold_margin     0.12
+
+# The sign-off extracts the slow corner at 1.12 times the nominal
+# capacitance that the flow extracts, so repair holds slew and capacitance
+# 15% inside the limits.
+set design_margin   15
+
+# Cells that repair never uses. The delay cells serve hold repair only,
+# because on a path that also needs speed they cost setup slack.
+set dont_use_cells  {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp}
+set delay_cells     {sg13g2_dlygate*}
 
 # --------------------------------------------------------------------------
 # Routing
@@ -165,7 +184,14 @@ proc load_stage_corners {name {tree_built 1}} {
   }
   set_routing_layers -signal $::signal_layers -clock $::signal_layers
   source $::rc_estimates
-  set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp}
+  set_dont_use [concat $::dont_use_cells $::delay_cells]
+}
+
+# hold repair, with the delay cells allowed
+proc repair_hold {} {
+  unset_dont_use $::delay_cells
+  repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin
+  set_dont_use $::delay_cells
 }
 
 # setup and hold slack at each corner, and the worst paths to a file

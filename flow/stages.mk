@@ -64,7 +64,7 @@ $(FLOW_DIR)/placed.odb $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v &: $(FLOW_DIR
 $(FLOW_DIR)/clock_tree.odb: $(FLOW_DIR)/clock_tree.sum
 	$(call run_stage,flow/clock_tree.tcl,clock_tree)
 
-$(FLOW_DIR)/routed.odb: $(FLOW_DIR)/route.sum
+$(FLOW_DIR)/routed.odb $(FLOW_DIR)/global_route.odb &: $(FLOW_DIR)/route.sum
 	$(call run_stage,flow/route.tcl,route)
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sum

@@ -3,7 +3,7 @@
 # Sign-off configuration of the combiner and equalizer
 # ==========================================================================
 
-include = "signoff/combiner_equalizer.limits.toml"
+include = ["signoff/combiner_equalizer.limits.toml", "signoff/combiner_equalizer.supply.toml"]
 design  = "designs/combiner_equalizer.json"
 
 related_clocks = [["core_clk", "axi_clk"]]
@@ -27,6 +27,14 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Design rules
+# --------------------------------------------------------------------------
+
+# Both modes' SDCs hold every net to this transition
+[timing]
+max_slew_ns = 1.0
 
 # --------------------------------------------------------------------------
 # Benches
