@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage_corners routed
+load_stage_corners routed 1 1
 
 set block [ord::get_db_block]
 

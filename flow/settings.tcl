@@ -10,6 +10,7 @@
 set flow_dir        $::env(FLOW_DIR)
 set netlist         $::env(FLOW_NETLIST)
 set sdc_file        $::env(FLOW_SDC)
+set shift_sdc       constraints/shift.sdc
 set top             combiner_equalizer
 
 # --------------------------------------------------------------------------
@@ -113,16 +114,18 @@ set async_inputs    {rst_n s_axi_aresetn}
 
 # The kit's Liberty limits every pin, clock pins too, to a fanout of 8.
 # Port registers must stay within 150 ps of their clock's mean arrival,
-# which bounds the skew of the whole tree.
+# which bounds the skew of the whole tree. The tree builder keeps part of
+# its limit back for what repair and routing add, so a limit of 80 ps
+# builds a tree of about 50 ps.
 set clock_fanout    8
-set clock_max_skew  0.15
+set clock_max_skew  0.08
 set clock_cells     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Setup repair aims past the 0.3 ns band in which an endpoint counts as
-# near-critical, and hold repair leaves 0.12 ns for the sign-off's own
+# near-critical, and hold repair leaves 0.15 ns for the sign-off's own
 # extraction and corners.
 set setup_margin    0.30
-set hold_margin     0.12
+set hold_margin     0.15
 
 # The sign-off extracts the slow corner at 1.12 times the nominal
 # capacitance that the flow extracts, so repair holds slew and capacitance
@@ -170,7 +173,11 @@ proc load_stage {name} {
 # that its port budgets count from the registers' mean clock arrival.
 # Wire estimates take the platform's values, which are fitted to the
 # extraction rules, because the LEF's give about half the capacitance.
-proc load_stage_corners {name {tree_built 1}} {
+#
+# With shift set, the shift mode is timed beside the functional one in
+# scenes shift_slow and shift_fast, so that hold repair sees the scan enable,
+# which the functional constraints hold at 0.
+proc load_stage_corners {name {tree_built 1} {shift 0}} {
   define_corners slow fast
   read_liberty -corner slow $::cell_lib_slow
   read_liberty -corner slow $::sram_lib_slow
@@ -178,9 +185,20 @@ proc load_stage_corners {name {tree_built 1}} {
   read_liberty -corner fast $::sram_lib_fast
   read_db $::flow_dir/$name.odb
   set ::clock_tree_built $tree_built
+  if {$shift} {
+    set_mode func
+  }
   read_sdc $::sdc_file
   if {$tree_built} {
     set_propagated_clock [all_clocks]
+  }
+  if {$shift} {
+    set_mode shift
+    define_scene shift_slow -mode shift -liberty [list $::cell_lib_slow $::sram_lib_slow]
+    define_scene shift_fast -mode shift -liberty [list $::cell_lib_fast $::sram_lib_fast]
+    read_sdc $::shift_sdc
+    set_propagated_clock [all_clocks]
+    set_mode func
   }
   set_routing_layers -signal $::signal_layers -clock $::signal_layers
   source $::rc_estimates

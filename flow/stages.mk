@@ -37,7 +37,7 @@ GRID_INPUTS      = flow/power_grid.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/scan.odb
 PLACE_INPUTS     = flow/place.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/grid.odb $(FLOW_SDC)
 CLOCK_INPUTS     = flow/clock_tree.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/placed.odb $(FLOW_SDC)
 ROUTE_INPUTS     = flow/route.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/clock_tree.odb $(FLOW_SDC)
-ECO_INPUTS       = flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/routed.odb $(FLOW_SDC)
+ECO_INPUTS       = flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/routed.odb $(FLOW_SDC) constraints/shift.sdc
 FINISH_INPUTS    = flow/finish.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/eco.odb $(FLOW_SDC)
 
 $(eval $(call content_stamp,$(FLOW_DIR)/floorplan.sum,FLOORPLAN_INPUTS,LAYOUT_SETTINGS,$(FLOW_NETLIST)))
