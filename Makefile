@@ -113,7 +113,7 @@ flow-check-final: $(FLOW_DIR)/final.def
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/final.def
 
 signoff:
-	scripts/ci_steps.sh supply-sources-check signoff-run scan-flush-final four-state flow-check-final clock-report broadcast-table views
+	scripts/ci_steps.sh supply-sources-check views signoff-run scan-flush-final four-state flow-check-final clock-report broadcast-table handoff-check
 
 # The sign-off feeds the grid where the top's straps cross its stripes. The
 # points follow the grid, so the committed list must match the layout's.

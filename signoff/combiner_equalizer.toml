@@ -37,6 +37,22 @@ sdc  = ["constraints/shift.sdc"]
 max_slew_ns = 1.0
 
 # --------------------------------------------------------------------------
+# Committed views
+# --------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/combiner_equalizer.lef"
+built     = "build/views/combiner_equalizer.lef"
+
+[[rebuilt]]
+committed = "views/combiner_equalizer_slow.lib"
+built     = "build/views/combiner_equalizer_slow.lib"
+
+[[rebuilt]]
+committed = "views/combiner_equalizer_fast.lib"
+built     = "build/views/combiner_equalizer_fast.lib"
+
+# --------------------------------------------------------------------------
 # Benches
 # --------------------------------------------------------------------------
 
