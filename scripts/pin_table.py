@@ -14,9 +14,9 @@ BEGIN_MARK = ".. pin tables begin"
 END_MARK   = ".. pin tables end"
 
 SIDES = [
-    ("west",  "west edge",                "from south to north"),
-    ("notch", "inner edge of the notch",  "from south to north"),
-    ("south", "south edge",               "from west to east"),
+    ("west",  "west edge",                "from south to north", "the resampler"),
+    ("notch", "inner edge of the notch",  "from south to north", "the demapper in the notch"),
+    ("south", "south edge",               "from west to east",   "the modem top's AXI4-Lite master, clocks, resets and test control"),
 ]
 
 
@@ -193,12 +193,12 @@ def signal_tables(design):
             "size": (round(x1 - x0, 3), round(y1 - y0, 3)),
         })
 
-    unknown = set(sides) - {side for side, _, _ in SIDES}
+    unknown = set(sides) - {side for side, _, _, _ in SIDES}
     if unknown:
         raise TableError(f"pins on sides without a table: {sorted(unknown)}")
 
     out = []
-    for side, title, order in SIDES:
+    for side, title, order, neighbour in SIDES:
         pins = sorted(sides.get(side, []), key=lambda pin: pin["along"])
         if not pins:
             continue
@@ -209,9 +209,9 @@ def signal_tables(design):
         for row in rows:
             pitch = "" if row["pitch"] is None else format_um(abs(row["pitch"]))
             lines.append([row_name(row), row["layer"], coordinate(row, "x"), coordinate(row, "y"), pitch])
-        out += textwrap.wrap(f"The {len(pins)} pins of the {title} are listed below {order}, at the "
-                             f"centres of their shapes ({size_text}). In a bus row the first bit "
-                             f"named sits at the first coordinate.", 76)
+        out += textwrap.wrap(f"The {len(pins)} pins of the {title}, which face {neighbour}, are listed "
+                             f"below {order}, at the centres of their shapes ({size_text}). In a bus "
+                             f"row the first bit named sits at the first coordinate.", 76)
         out.append("")
         out += table(["Port", "Layer", "x (um)", "y (um)", "Pitch (um)"], lines)
         out.append("")

@@ -92,5 +92,5 @@ platform from `$FLOW_HOME`.
 | `scripts/` | project checks |
 | `signoff/`, `designs/` | sign-off configuration and design description |
 | `tools/` | tool commands, synthesis script, versions |
-| `doc/` | specification, plan, integration notes, design review, verification |
+| `doc/` | specification, plan, hand-off notes, design review, verification |
 | `runs/` | table of runs and their records |
