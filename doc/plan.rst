@@ -37,7 +37,8 @@ gaps in ``br_valid``. One symbol leaves per two accepted samples, which is
 ----------------------
 
 Measured figures in this document name one of the runs below. Every other
-figure is planned or derived in the text.
+figure is planned or derived in the text. Figures of the layout come from
+R09, and those of R06 are kept where the text compares the two.
 
 =====================================  ==========================================================
 Run                                    Content
@@ -56,6 +57,10 @@ final run (R06)                        the synthesis of the RTL at commit dcc1ad
                                        stage to the GDS (``make flow-final``), the hand-off views
                                        (``make views``) and the whole sign-off on commit d5a76d2,
                                        which passed
+closure run (R09)                      the same synthesis laid out again at the fixed outline
+                                       with the constraints and flow of commit 4fc6ce8, and the
+                                       whole sign-off, which passed and whose figures were
+                                       recorded
 equalizer trials                       synthesis of ``lms_equalizer`` alone at 4, 6, 8 and 10 taps
 6-tap trial (R01)                      synthesis of the block at EQ_TAPS = 6
 =====================================  ==========================================================
@@ -135,7 +140,7 @@ and both waveforms start at 0 in the constraints. The divider at the top
 makes ``s_axi_aclk`` reach the block's pins between 0 and 0.6 ns after
 ``clk`` (planned window). The constraints model this as a source latency of
 axi_clk, 0 ns minimum and 0.6 ns maximum, so the setup and hold of every
-crossing are timed across the whole window. The integration notes state
+crossing are timed across the whole window. The hand-off notes state
 the window that the top must keep.
 
 While ``test_mode`` is high, ``u_axi_clock`` feeds the AXI domain from
@@ -145,9 +150,9 @@ cell (sg13g2_mux2_1), so that case analysis in the constraints has a fixed
 pin to act on.
 
 The registers behind the input registers are clocked through 18 clock
-gates (sg13g2_slgcp_1 in the ``clock_gate`` wrapper, netlist of R06). The
-sample step enables them, except in the steering controller, whose gates
-follow the window end.
+gates (sg13g2_slgcp_1 in the ``clock_gate`` wrapper, final layout of R09).
+The sample step enables them, except in the steering controller, whose
+gates follow the window end.
 
 3.2 Resets
 ----------
@@ -223,10 +228,15 @@ data inputs and 0.85 ns on its addresses (slow library), which hold repair
 after the clock tree must cover.
 
 Hold is repaired after the clock tree, after global routing and once more
-on the routed layout, each time to a margin of 0.1 ns at both corners and
-across the axi_clk window. This margin, held against the SRAMs' long hold
-times and against capture up to 0.6 ns late in axi_clk, takes about 1,200
-hold buffers (1,195 in the final layout of R06).
+on the routed layout, each time to a margin of 0.15 ns at both corners and
+across the axi_clk window (0.1 ns in R06). Only hold repair may use the
+delay cells (sg13g2_dlygate4sd*), because on a path that also needs speed
+they cost setup slack. The repair on the routed layout also times the shift
+mode at both corners. The functional constraints hold ``scan_en`` at 0, so
+only this repair covers the scan enable paths. The margin, held against
+the SRAMs' long hold times and against capture up to 0.6 ns late in
+axi_clk, takes 2,006 cells in the final layout of R09, 1,482 buffers and
+524 delay cells (1,195 in R06).
 
 The axi_clk window moves setup and hold in opposite directions. A path from
 core_clk to axi_clk has its least setup time when ``s_axi_aclk`` arrives
@@ -240,33 +250,64 @@ one cycle. Across the L these wires run round the SRAM column and the notch
 for up to 2.2 mm (planned). In the placed run of the trial netlist the
 copies stand between 12 and 1,022 um east of the west edge, near the gates
 that they enable, and the farthest is 1.41 mm (Manhattan) from the
-``br_valid`` pin. In R06 the valid broadcast keeps 4.849 ns of setup slack
-at the slow corner (broadcast slack and fanout, section 2).
+``br_valid`` pin. In R09 the valid broadcast keeps 5.113 ns of setup slack
+at the slow corner (broadcast slack and fanout, section 2), against
+4.849 ns in R06.
 
 The error register is copied into EQ_TAPS / 2 operand registers, one for
 each complex update multiplier, on the next step. Each copy feeds the four
 real multipliers of its tap pair, 2 x EQ_TAPS real multipliers in all
 (8 at EQ_TAPS = 4). Each hop takes one cycle, the first with wire alone
-and the second with the multiply. In R06 the hop through the multipliers
-keeps 0.602 ns of setup slack at the slow corner.
+and the second with the multiply. In R09 the hop through the multipliers
+keeps 0.874 ns of setup slack at the slow corner (0.602 ns in R06).
 
-The sign-off of R06 times the final layout with its own extraction, in
-both modes and at the slow, typical and fast corners, and every path
-meets its budget. Its main timing figures are listed below.
+Setup repair aims 0.3 ns past zero slack, the band in which an endpoint
+counts as near-critical (0.1 ns in R06). Both modes hold every net to
+1.0 ns of transition, well inside the library's 2.5 ns. At a 7.5 ns period
+a slower edge means a weak driver on a long wire, whose delay swings widely
+with load and corner. Repair keeps 15% inside the slew and capacitance
+limits, because the sign-off extracts the slow corner at 1.12 times the
+nominal capacitance that the flow extracts. In R09 no pin exceeds the
+limit, and the slowest edge is 0.946 ns, at the D pin of
+``u_delay_div.bypass_sample_2[4]`` at the slow corner.
 
-=============  =========  ==========================================================
-Figure         Value      Where
-=============  =========  ==========================================================
-setup slack    +0.181 ns  slow corner, ``u_equalizer.even_tap_i[31]`` to
-                          ``u_axi.s_axi_rdata[4]``
-hold slack     +0.139 ns  fast corner, ``u_delay_div.write_pointer[1]`` to the
-                          address pin ``A_ADDR[1]`` of
-                          ``u_delay_div.u_bank_high.u_macro``
-clock latency  1.440 ns   mean arrival of core_clk at the slow corner
-clock skew     0.125 ns   sign-off figure
-port skew      0.063 ns   largest offset of a port register from the mean arrival of
-                          its clock
-=============  =========  ==========================================================
+The clock tree grows from ``clk`` with at most eight loads on a buffer and
+a skew limit of 0.08 ns (0.15 ns in R06). The tree builder holds part of
+the limit back for what repair and routing add, and in R09 it built the
+tree of core_clk with 809 buffers and 49 ps of skew.
+
+The sign-off of R09 times the final layout with its own extraction, in
+both modes and at the slow, typical and fast corners, and every path meets
+its budget. Its main timing figures are compared with those of R06 below.
+
+=============  =========  =========  ====================================================
+Figure         R09        R06        Where in R09
+=============  =========  =========  ====================================================
+setup slack    +0.598 ns  +0.181 ns  slow corner, port ``s_axi_araddr[5]`` to
+                                     ``u_axi.s_axi_rdata[10]``
+hold slack     +0.160 ns  +0.139 ns  fast corner, ``u_combiner_delay.g_stages.stage[188]``
+                                     to ``stage[217]``
+clock latency  1.539 ns   1.440 ns   mean arrival of core_clk at the slow corner
+clock skew     0.107 ns   0.125 ns   sign-off figure
+port skew      0.066 ns   0.063 ns   largest offset of a port register from the mean
+                                     arrival of its clock, in the shift mode
+=============  =========  =========  ====================================================
+
+In the shift mode every flop is a port register, through the scan chains.
+The functional port registers, which set the port budgets, lie within
+0.027 ns of the mean arrival for core_clk and 0.016 ns for axi_clk at the
+slow corner.
+
+The worst setup path of R09 stays within 110 um of the south edge. It
+enters at the pin of ``s_axi_araddr[5]`` (x = 1,084 um), runs through the
+address decode and the read multiplexer as far west as x = 575 um, and
+ends at the read data register at x = 1,149 um. The worst path of core_clk
+keeps +0.763 ns, from ``u_delay_main.write_pointer[0]`` to the pin B_MEN of
+``u_delay_main.u_bank_low.u_macro``. In R06 the worst path ran from
+``u_equalizer.even_tap_i[31]`` below the notch to ``u_axi.s_axi_rdata[4]``
+in the south-west (section 6.5). The worst hold path of R09 joins two
+stages of the combiner's settings delay, with no cell between them, near
+the south-west corner (x = 33 to 43 um, y = 159 to 163 um).
 
 5 Sizing
 ========
@@ -318,10 +359,18 @@ total               36,556  3,735      492,185     4
 
 The unit counts leave out the netlist's 533 buffers and 2 tie cells, so the
 trial netlist holds 37,091 standard cells. The synthesis of the RTL at
-dcc1add, which R06 lays out, gives 37,001 standard cells with 3,795
-registers. The final layout of R06 places 42,355 without fill, after the
-scan enable tree, tie cells for constant inputs, the clock tree, and the
-repair and hold buffers.
+dcc1add, which R06 and R09 lay out, gives 37,001 standard cells with 3,795
+registers. The final layout of R09 places 44,129 without fill (42,355 in
+R06), after the tie cells, the scan enable tree, the antenna diodes of the
+inputs, the clock tree, and the repair and hold buffers.
+
+Synthesis leaves one tie cell for each value, whose net reaches every
+constant pin, such as the reset pins of registers without a reset. The
+timer gives a constant net no slew, so repair would string buffers along
+such a net unchecked. Before global placement the buffers behind a tie are
+therefore removed, every constant load gets a tie cell of its own, which
+the placer puts beside it, and the tie nets are marked don't-touch. The
+final layout of R09 holds 1,436 tie cells.
 
 6 Floorplan
 ===========
@@ -330,14 +379,15 @@ repair and hold buffers.
 -----------
 
 The outline is an L, a box of 1.6 to 1 without its north-east corner of 40%
-of the width by 45% of the height, so the L keeps 82% of the box. Its area
-is the standard-cell area at 52% utilization plus the SRAMs with their
-halos. The cell area counts every flop at the area of its scan twin,
-because the scan swap follows the floorplan.
+of the width by 45% of the height, so the L keeps 82% of the box. It was
+sized at RTL freeze (commit dcc1add) from the standard-cell area at 52%
+utilization plus the SRAMs with their halos, and the die has been fixed in
+the layout settings since. The cell area counts every flop at the area of
+its scan twin, because the scan swap follows the floorplan.
 
-The outline is derived below. Figures come from the floorplan stage of R06,
-which sizes the outline from the synthesis of the RTL at dcc1add, and the
-targets from ``flow/settings.tcl``. The values are rounded from the exact
+The sizing is derived below. Figures come from the floorplan stage of R09,
+which repeats the sizing from the synthesis of the RTL at dcc1add, and the
+targets from the layout settings. The values are rounded from the exact
 figures of the floorplan stage.
 
 =====================================================  =======================================
@@ -349,25 +399,29 @@ four SRAMs with 10 um halos, 4 x 722.83 x 156.97 um    453,851 um2
 area of the L                                          1,521,140 um2
 bounding box, divided by 0.82                          1,855,049 um2
 core at 1.6 to 1, on 285 rows of 3,589 sites           1,722.72 x 1,077.30 um
-die, with margins of 3.84 and 3.78 um                  1,730.40 x 1,084.86 um
+die, with margins of 3.84 and 3.78 um                  1,730.40 x 1,084.86 um, 1,877,242 um2
 notch, from (1,038.24, 597.24) to the die corner       692.16 x 487.62 um
 drawn L                                                1,539,731 um2, 82.0% of the die box
 rows after the notch and SRAM cuts                     1,059,013 um2
-utilization of the rows                                52.4% at floorplan, 57.4% in the
-                                                       final layout of R06, fill excluded
+utilization of the rows                                52.4% at floorplan, 59.4% in the
+                                                       final layout of R09 (57.4% in R06),
+                                                       fill excluded
 =====================================================  =======================================
 
-The sign-off counts the cells of R06 without fill and the SRAMs against
-the whole core box, notch included, and gives 53.5% of the core.
+The floorplan stage still computes the area that the cells need, and it
+stops when the cells at scan area fill more than 53% of the rows of the
+fixed die. With the die fixed, a new netlist moves neither the outline nor
+the pins that the hand-off notes give. The specification's limits hold the
+outline as a goal, a die of at most 1,880,000 um2, which the sign-off of
+R09 confirms. The sign-off counts the cells of R09 without fill and the
+SRAMs against the whole core box, notch included, and gives 54.6% of the
+core (53.5% in R06).
 
 The planning figures of 63.5 um2 a scan flop and 11 um2 for each other
 cell gave 0.56 mm2 of cells and a box near 1,730 by 1,080 um, within 0.5%
-of each side of the measured die. The outline is recomputed from the
-measured area at RTL freeze, and the pin coordinates follow it. The outline
-above was recomputed in this way from the measured area of the RTL at
-dcc1add. The trial netlist of R03 and R04 had 551,066 um2 of cells at scan
-area and a die of 1,726.08 by 1,081.08 um, in which the placed positions of
-sections 4 and 6.4 are given.
+of each side of the die. The trial netlist of R03 and R04 had 551,066 um2
+of cells at scan area and a die of 1,726.08 by 1,081.08 um, in which the
+placed positions of section 4 are given.
 
 6.2 Notch
 ---------
@@ -395,10 +449,10 @@ In a pair the lower SRAM is mirrored (MX, pins up) and the upper one is not
 The halos take 10 um from each side, which leaves 40.48 um of rows for the
 write data, addresses and read registers. During global placement a region
 over each channel holds the cells on that pair's SRAM pins (196 cells each
-in R06, 26% of the channel) and keeps other cells out. The backs of
-the two pairs meet across two halos.
+in R09, as in R06, where they took 26% of the channel) and keeps other
+cells out. The backs of the two pairs meet across two halos.
 
-The SRAM positions in R06 are listed below.
+The SRAM positions, the same in R06 and R09, are listed below.
 
 ==================================  ======  ==========  ==============  ==============
 Instance                            Pair    Orient      y from (um)     y to (um)
@@ -416,36 +470,54 @@ With its halos the column spans x = 3.84 to 726.75 um and y = 371.79 to
 -----------
 
 Each region is sized from its units' cell area in the first synthesis at
-the core's 52% utilization. The planned regions and the placement of the
-trial netlist (R03) are compared below. Placed positions are the 10th to
-90th percentiles of the unit's cell positions.
+the core's 52% utilization. The planned regions and the final layout of R09
+are compared below. Placed positions in um are the 10th to 90th
+percentiles of the positions of the unit's cells, found by the prefix of
+their instance names.
 
-=============================================  =============================  ============  =================================
-Region                                         Units                          Area at 52%   Placed run of the trial netlist
-=============================================  =============================  ============  =================================
-SRAM channels                                  delay lines                    31,200 um2    in the channels, part of the main
-                                                                                            line south of the column
-west edge at the channel mouths                input stage                    23,000 um2    port registers at x = 8 to 149,
-                                                                                            y = 529 to 911
-south-west, below the column                   AXI slave, detector, steering  229,100 um2   combiner here (x = 221 to 615,
-                                                                                            y = 174 to 325)
-east of the column, into the bottom bar        interpolator, matching delay,  308,400 um2   interpolator as planned (x = 780
-                                               combiner, settings delays                    to 991, y = 559 to 994), detector
-                                                                                            here (x = 781 to 986)
-bottom bar east, below the notch               equalizer, output registers    347,500 um2   as planned (x = 1,133 to 1,648,
-                                               on the notch edge                            y = 91 to 503)
-=============================================  =============================  ============  =================================
+=========================================  =============================  ============  ===========================================
+Region                                     Units                          Area at 52%   Final layout (R09)
+=========================================  =============================  ============  ===========================================
+SRAM channels                              delay lines                    31,200 um2    in the channels, with 209 of the 907 cells
+                                                                                        of the main line just below the column
+west edge at the channel mouths            input stage                    23,000 um2    port registers at x = 25 to 135,
+                                                                                        y = 539 to 913, and the unit as a whole,
+                                                                                        mostly settings, at x = 303 to 536,
+                                                                                        y = 25 to 183
+south-west, below the column               AXI slave, detector, steering  229,100 um2   combiner here (x = 278 to 682,
+                                                                                        y = 195 to 323), steering controller along
+                                                                                        the south edge (x = 161 to 1,063,
+                                                                                        y = 25 to 176)
+east of the column, into the bottom bar    interpolator, matching delay,  308,400 um2   interpolator as planned (x = 787 to 1,004,
+                                           combiner, settings delays                    y = 546 to 1,004), detector below it
+                                                                                        (x = 798 to 1,003, y = 244 to 471)
+bottom bar east, below the notch           equalizer, output registers    347,500 um2   as planned (x = 1,164 to 1,646,
+                                           on the notch edge                            y = 100 to 520)
+south edge, about the AXI pins             \-                             \-            AXI slave (x = 508 to 1,220,
+                                                                                        y = 32 to 119)
+=========================================  =============================  ============  ===========================================
 
 Only the channel regions are set by the floorplan. The other regions come
-from timing-driven placement, which in the placed run of the trial netlist
-put the combiner south of the column and the detector and steering controller east of it.
-The AXI slave follows its pins along the south edge.
+from timing-driven placement. In R09, as in the placed run of the trial
+netlist (R03), it puts the combiner south of the column and the detector
+east of it, below the interpolator. The steering controller lies along the
+south edge. The AXI slave follows its pins, which are centred on the
+notch's inner edge (section 6.5), so the slave and its read multiplexer lie
+between the equalizer and the detector.
+
+The placement of R09 is shown below, with the cells coloured by unit and
+the worst setup path of section 4.
+
+.. figure:: layout_units.png
+   :width: 100%
+
+   Standard cells of R09 by unit, and the worst setup path at the slow corner
 
 6.5 Pins
 --------
 
 Pins are on routing tracks and one micron long. The sides are listed
-below, and the integration notes give every coordinate.
+below, and the hand-off notes give every coordinate.
 
 ===============================  =============================  =========  =======  =====
 Side                             Ports                          Layer      Pitch    Pins
@@ -458,13 +530,28 @@ west edge                        ``br_div_*`` at the diversity  Metal3     2.1 u
 inner edge of the notch          ``eq_valid``, ``eq_i``,        Metal3     2.1 um   25
                                  ``eq_q``, from 10 um above
                                  the inner corner
-south edge, below the column     ``s_axi_*``, with              Metal2     4.8 um   108
-                                 ``s_axi_aclk`` and
+south edge, centred on the x of  ``s_axi_*``, with              Metal2     4.8 um   108
+the notch's inner edge           ``s_axi_aclk`` and
                                  ``s_axi_aresetn`` first
-south edge, east of the column   ``clk``, ``rst_n``,            Metal2     4.8 um   20
-                                 ``test_mode``, ``scan_*``
+south edge, west of the AXI      ``clk``, ``rst_n``,            Metal2     4.8 um   20
+pins                             ``test_mode``, ``scan_*``,
+                                 20 um from the AXI pins
 whole L                          VDD, VSS                       TopMetal1  50 um    \-
 ===============================  =============================  =========  =======  =====
+
+In R09 the AXI pins run from x = 781.44 to 1,295.04 um, centred on the
+notch's inner edge at x = 1,038.24 um, and the clock, reset, test and scan
+pins from x = 665.28 to 756.48 um. The slave reads most of its status
+words from the equalizer below the notch and from the detector west of it,
+so its read multiplexer then lies between its sources. In R06 the AXI pins
+lay below the SRAM column, and the taps and status words crossed the die
+to the read multiplexer in the south-west.
+
+Each of the 128 inputs has an antenna diode (sg13g2_antennanp) placed at
+its pin, beside the port buffer. A top-level net into an input ends on a
+gate of the block, which the top's antenna check cannot see in the
+abstract, and the diode protects that gate whatever the length of the
+top's net.
 
 6.6 Routing layers
 ------------------
@@ -474,14 +561,23 @@ stripes, and TopMetal2 belongs to the top. The SRAMs block Metal1 to Metal4,
 so the step and error wires that pass the column or the notch run in the
 channels or on Metal5 between the supply straps.
 
-In R06 the router lays 1.72 m of wire on Metal1 to Metal5, 0.69 m of it on
-Metal3, with 302,872 vias, and ends with 0 violations. Its global route
-leaves no gcell edge short of tracks. After the repair it takes one or two
-tracks of the capacity that the layer adjustments of ``flow/settings.tcl``
-hold back for pin access on 54 edges, most of them at the west edge beside
-the lower main SRAM. Its tightest spot, on the west edge just above the
-south-west corner of the SRAM column, reaches 90% of what detailed routing
-can fill. Sign-off finds 0 DRC errors and a clean LVS on the GDS. It checks
+In R09 the router lays 1.70 m of wire on Metal1 to Metal5, 0.66 m of it on
+Metal3, with 311,510 vias, and ends with 0 violations (1.72 m and 302,872
+vias in R06). The layer adjustments of the layout settings hold back part
+of the capacity for pin access (Metal2 60%, Metal3 50%, Metal4 and Metal5
+15%). The global route leaves no gcell edge short of tracks. Before the
+repair it uses 94 tracks of the held-back capacity on 54 edges, and after
+it 50 tracks on 50 edges, most of them at the west edge beside the lower
+main SRAM. Its tightest spot, on the west edge just above the south-west
+corner of the SRAM column, reaches 86% of what detailed routing can fill.
+The usage of the first global route of R09 is shown below.
+
+.. figure:: layout_congestion.png
+   :width: 100%
+
+   Global-route usage against capacity per gcell in R09, before the repair
+
+Sign-off finds 0 DRC errors and a clean LVS on the GDS of R09. It checks
 the SRAMs as black boxes, and runs neither the kit's extra rules nor the
 density rules.
 
@@ -507,12 +603,13 @@ macro's Metal4 pins below and TopMetal1 above. VDD! covers only the third
 of the macro next to its pin edge, so the 20 um pitch leaves at least two
 straps of each net across it in either orientation.
 
-The limit is a static drop of 3% on each rail, counted from the TopMetal1
-pins at the typical corner, which is 36 mV of the 1.2 V supply. The grid is
-sized for a local density of 5 W/mm2 (planned), more than 100 times the
-0.036 W/mm2 average of R06 (56.10 mW over the L). Each crossing then feeds
-50 um of a rail that serves two rows (7.56 um), that is 378 um2 and 1.58 mA.
-The drop is estimated below with the kit's LEF resistances.
+The limit is a static drop of 3% on each rail, counted from the points
+where the top feeds the block, at the typical corner, which is 36 mV of the
+1.2 V supply. The grid is sized for a local density of 5 W/mm2 (planned),
+more than 100 times the 0.038 W/mm2 average of R09 (58.80 mW over the L).
+Each crossing of a rail with a stripe then feeds 50 um of a rail that
+serves two rows (7.56 um), that is 378 um2 and 1.58 mA. The drop is
+estimated below with the kit's LEF resistances.
 
 ==================================  ==================================================  ========
 Part                                Derivation                                          Drop
@@ -529,44 +626,51 @@ The hand estimate of about 15 mV at the planned density is 1.2% of the
 supply and leaves 21 mV. Most of it sits in the via stacks, which is why
 the stripes are wide (more cuts) and close (short rails).
 
-Sign-off solves the static drop of the final layout of R06 with every
-TopMetal1 pin held at the supply. The worst drop is 0.575 mV on VDD, at the
-port buffers of the main branch on the west edge, and 0.539 mV on VSS, at a
-clock buffer beside the SRAM column, both under 0.05% of the supply. The
-power behind them, 56.10 mW on the workload at the typical corner, is split
+The top joins the stripes from TopMetal2 straps that run east to west over
+the block, 10 um wide, one for each net every 100 um, VDD from y = 50 um
+and VSS from y = 100 um. The sign-off of R09 holds the supply only where
+these straps cross the TopMetal1 stripes of their net, at 304 points on VDD
+and 280 on VSS, so its drop includes that along the stripes between the
+straps. The worst drop is 0.647 mV on VSS (0.054% of the supply), at a
+clock buffer beside the SRAM column, and 0.502 mV on VDD (0.042%), at a
+clock buffer in the main channel near the west edge. R06, fed over every
+TopMetal1 pin, gave 0.575 mV (0.05%). The power behind these drops,
+58.80 mW on the workload at the typical corner (56.10 mW in R06), is split
 below by kind and by group of cells. Glitch power is left out, because the
 activity comes from a simulation without cell delays.
 
 ==========  =========  ===========  =========
 Kind        Power      Group        Power
 ==========  =========  ===========  =========
-internal    39.0 mW    clock tree   8.0 mW
-switching   17.1 mW    registers    24.8 mW
-leakage     0.01 mW    logic        16.8 mW
+internal    41.3 mW    clock tree   10.3 mW
+switching   17.5 mW    registers    24.9 mW
+leakage     0.01 mW    logic        17.1 mW
 \-                     SRAMs        6.4 mW
-total       56.10 mW   total        56.10 mW
+total       58.80 mW   total        58.80 mW
 ==========  =========  ===========  =========
 
 The 3% limit is shared between the levels, because their drops add. The
-block's 0.575 mV counts from its TopMetal1 pins, and the drop of the top's
-TopMetal2 grid and supply network down to these pins adds to it, so almost
-all of the 3% is left to the top. The integration notes give what the
-block's stripes add between the top's straps.
+block's 0.647 mV counts from the crossings of the top's straps, and the
+drop in the straps and in the top's supply network above them adds to it,
+so almost all of the 3% is left to the top. The hand-off notes
+give the straps that the top must provide.
 
 7 Test
 ======
 
 Every flop is a scan flop. The scan stage swaps each flop for its scan
-twin (sg13g2_sdfrbpq_1 or _2 in the final netlist of R06) after the
+twin (sg13g2_sdfrbpq_1 or _2 in the final netlist of R09) after the
 floorplan and before the power grid, and wires its scan enable. After
 global placement the flops are ordered along a path through horizontal
 bands of five rows, west to east and back, and cut into eight chains from
 ``scan_in[n]`` to ``scan_out[n]``. The chains may differ by at most 10%.
-In the final netlist of R06 the 3,795 flops form chains of 474 and 475,
-and a shift simulation flushes every chain (``make scan-flush-final``). A
-chain never ends on the first stage of a reset synchronizer.
-``scan_en`` reaches the flops through a tree of sg13g2_buf_4 with a fanout
-of at most eight, built along the same path.
+In the final netlist of R09 the 3,795 flops form chains of 474 and 475.
+A shift simulation of the final netlist flushes every chain
+(``make scan-flush-final``), which passed on R09.
+A chain never ends on the first stage of a reset synchronizer. ``scan_en``
+reaches the flops through a tree of sg13g2_buf_4 with a fanout of at most
+eight, built along the same path, and repair then resizes its buffers. Its
+paths get hold repair in the shift mode (section 4).
 
 In test mode the AXI domain runs on ``clk`` and both synchronizers are
 bypassed, so the chains mix both domains freely. The clock gates take
