@@ -100,6 +100,26 @@ decided something.
      - 0
      - as R06, record check passed
      - ``04_review_fixes.rst``
+   * - R08
+     - dcc1add layout at the fixed outline, 591d2e3 flow
+     - sign-off, every check but the record
+     - +0.435
+     - 0.00
+     - +0.140, fast corner
+     - 50, free tracks on every edge
+     - 0
+     - 618,952 um2 of cells, 54.1 % of the core
+     - ``05_closure.rst``
+   * - R09
+     - dcc1add layout at the fixed outline, 4fc6ce8 flow
+     - sign-off, SIGNOFF PASS with ``--record``
+     - +0.598
+     - 0.00
+     - +0.160, fast corner
+     - 50, free tracks on every edge
+     - 0
+     - 628,771 um2 of cells, 54.6 % of the core
+     - ``05_closure.rst``
 
 WNS of a synthesis is its own estimate of the layout, not a timing report.
 Overflow at placement comes from a trial global route. Hold before the

@@ -1,0 +1,138 @@
+.. ==========================================================================
+.. 05_closure.rst
+.. Closure at the fixed outline with design rules of its own
+.. ==========================================================================
+
+====================================================
+R08 and R09: closure at the fixed outline
+====================================================
+
+1 Runs
+======
+
+The RTL stayed at ``dcc1add``. The outline was fixed at the die that R06
+sized at RTL freeze, 1,730.40 by 1,084.86 um (1,877,242 um2 against the
+specification's goal of 1,880,000 um2), and the constraints and flow were
+changed for the review items R20 to R24. Every layout run took about
+2 minutes on 8 threads and each whole sign-off about 15 minutes. R08 is the
+first layout that passed every check but the record, and R09 the second,
+whose figures were recorded.
+
+2 Design rules
+==============
+
+Both modes now hold every net to 1.0 ns of transition. The first layout
+with the limit failed the sign-off's ``electrical`` check on 33 pins::
+
+   fail slew/func/slow_1p08V_125C: 33 pins over; worst
+     u_delay_main.bypass_sample_1[8]$_DFF_P_/RESET_B 1.187 ns (at most 1)
+
+Those pins are the reset inputs of registers without a reset, tied high.
+Synthesis leaves one tie cell for each value, and repair had strung
+inverters along the shared tie nets to meet the fanout limit. The timer
+gives a constant net no slew, so the flow never saw the 0.17 pF that an
+``sg13g2_inv_1`` drove there. The sign-off times the same nets. The fix
+gives each constant load a tie cell of its own before global placement
+(``repair_tie_fanout``), after removing the buffers that synthesis put
+behind the ties on the SRAMs' constant pins (which had left six SRAM BIST
+pins at 0.70 ns against their own limit of 0.60 ns), and keeps repair off
+the tie nets. The final layout holds 1,436 tie cells.
+
+The next layout left two pins at 1.031 and 1.019 ns. The flow extracts
+nominal capacitance, and the sign-off times the slow corner at 1.12 times
+it, so repair now keeps 15% of the slew and capacitance limits in hand.
+From R08 on no pin exceeds 1.0 ns, and after routing one net lies within
+20% of the limit (``runs/stage_counts.rst``).
+
+3 Readback
+==========
+
+In R06 the worst setup path ran from the tap register
+``u_equalizer.even_tap_i[31]`` to ``u_axi.s_axi_rdata[4]``. The AXI pins
+lay along the south edge from x = 54 to 567 um, so the read multiplexer
+sat in the south-west and every tap and status bit crossed about 1 mm from
+the equalizer below the notch. The AXI pins are now centred on the notch's
+inner edge (x = 781 to 1,295 um), and the slave and its read multiplexer
+lie between the equalizer, the detectors and the steering controller
+(``doc/layout_units.png``). The tap paths left the list of worst paths.
+
+A readback multiplexer inside the equalizer was not written. The layout is
+flat, so a module boundary does not decide where cells stand, and a
+registered multiplexer would add an AXI cycle to every tap read and change
+the specification.
+
+The worst setup paths now run from the read address to the read data
+register, through the decode of the control registers beside the input
+stage. One layout showed hold-delay cells (``sg13g2_dlygate4sd1_1``) used
+as repair buffers on that path, 0.47 ns of a 0.18 ns slack. The delay cells
+now serve hold repair alone, and setup repair aims past the 0.3 ns band in
+which an endpoint counts as near-critical::
+
+   setup/func/slow_1p08V_125C 0.59801 ns (at least 0),
+     s_axi_araddr[5] to u_axi.s_axi_rdata[10]$_DFFE_PN0P_/D
+
+4 Clock tree and hold
+=====================
+
+R08 kept setup and hold but its clock skew rose to 0.186 ns and the port
+skew in shift mode, where every register is a port register, to 0.112 ns.
+The tree builder keeps part of its skew limit back for repair and routing,
+and with a limit of 150 ps it built a tree of 90 ps. A limit of 80 ps built
+one of 49 ps. That layout's worst hold slack, +0.133 ns, lay on the scan
+enable in shift mode, which the flow never timed, because the functional
+constraints hold ``scan_en`` at 0. The ECO stage now times the shift mode
+in scenes of its own beside the functional one, and its hold repair
+(margin 0.15 ns) covers the scan enable. R09 is that layout.
+
+5 Results
+=========
+
+The figures of the sign-off of R06, R08 and R09 are compared below.
+
+==================================  ==============  ==============  ==============
+Figure                              R06             R08             R09
+==================================  ==============  ==============  ==============
+setup slack, slow                   +0.181 ns       +0.435 ns       +0.598 ns
+hold slack, fast                    +0.139 ns       +0.140 ns       +0.160 ns
+clock skew                          0.125 ns        0.186 ns        0.107 ns
+port skew, core_clk, func, slow     0.063 ns        0.064 ns        0.027 ns
+port skew, axi_clk, func, slow      0.057 ns        0.026 ns        0.016 ns
+port skew, sign-off figure          0.063 ns        0.112 ns        0.066 ns
+IR drop, worst rail                 0.05%, every    0.039%, strap   0.054%, strap
+                                    pin fed         crossings       crossings
+power on the workload               56.1 mW         56.6 mW         58.8 mW
+placed cells                        42,355          43,588          44,129
+cell area                           607,536 um2     618,952 um2     628,771 um2
+utilization of the core box         53.5%           54.1%           54.6%
+wire length                         1.720 m         1.698 m         1.697 m
+pins over 1.0 ns of slew            not limited     0               0
+DRC, LVS, antennas, routing         clean           clean           clean
+==================================  ==============  ==============  ==============
+
+The sign-off figure of port skew is taken in shift mode, where every
+register is a port register, and it rose by 3 ps from R06 while the
+functional figures that bind the port budgets fell by more than half. The
+IR drop is now fed only where the top's TopMetal2 straps cross the
+block's stripes, which is stricter than R06's feed over every pin, and the
+power rose by 5% with 848 hold buffers of the ECO stage and the tie cells.
+The cell area grew by 3.5%, within the fixed outline.
+
+The counts of every class at each stage, per mode and corner, are in
+``runs/stage_counts.rst``, generated for R09. From the clock tree on no
+setup endpoint lies within 0.3 ns. The first global route of the route
+stage leaves 94 tracks on 54 gcell edges over the capacity that the layer
+adjustments leave, and the incremental route after repair 50 tracks on 50
+edges. Every such edge still has free tracks, and the detailed route ends
+with no violation.
+
+6 Full DRC deck
+===============
+
+@DRC_FULL@
+
+7 Not checked
+=============
+
+The kit's density rules did not run, and the block carries no metal fill.
+The IR drop was computed at one strap pitch, with ideal supplies at the
+crossings.

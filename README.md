@@ -14,50 +14,54 @@ handed to the modem top as GDS, LEF, Liberty, netlist, SPEF and SDC.
 ## Targets and results
 
 The table below gives each target of the specification against the
-measured figure and the run that made it (`runs/runs.rst`). Run R06 is the
-layout of the RTL at commit `dcc1add` and its whole sign-off at commit
-`d5a76d2`, which gave SIGNOFF PASS. R07 repeated `make signoff` from a
-clean checkout of `018b368`, whose RTL, tests and flow are those of R06.
+measured figure and the run that made it (`runs/runs.rst`). Run R09 is the
+layout of the RTL at commit `dcc1add` at the fixed outline, with the
+constraints and flow of commit `4fc6ce8`, and its whole sign-off gave
+SIGNOFF PASS with the figures recorded in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 7.5 ns | setup slack +0.181 ns | R06 |
-| Hold, slow and fast corners, 50 ps uncertainty | no violation | +0.139 ns (fast), +0.414 ns (slow) | R06 |
-| Scan shift mode | 25 MHz | setup slack +21.2 ns, hold +0.139 ns | R06 |
-| Throughput at full input rate | at least 66.5 Mbaud | 66.67 Mbaud | R06, bench `workload` |
-| Bit-exact to the model with random valid gaps | every symbol | every symbol | R06, bench `gaps` |
-| Standard cells | about 32,000 planned, 64,000 at most | 37,001 synthesized, 42,355 placed | R06 |
-| Starting utilization | 52% of the area left by SRAMs and halos | 52.4% at the floorplan | R06, `make flow-check` |
-| Scan | 8 chains within 10% | 8 chains of 474 to 475 flops, flushed | R06, `make scan-flush-final` |
-| Branch input and equalized output delay | 3.4 ns and 2.6 ns | met, within the slack above | R06 |
-| Port-register skew | 2% of the period or 300 ps | 0.063 ns | R06 |
-| Static IR drop | 3% per rail | 0.05% (0.6 mV), fed over every TopMetal1 pin | R06 |
-| Power on the workload, typical corner | none | 56.1 mW | R06 |
-| DRC, LVS, antennas, routing | clean | clean | R06 |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 7.5 ns | setup slack +0.598 ns | R09 |
+| Hold, slow and fast corners, 50 ps uncertainty | no violation | +0.160 ns (fast), +0.469 ns (slow) | R09 |
+| Scan shift mode | 25 MHz | setup slack +21.0 ns, hold +0.160 ns | R09 |
+| Throughput at full input rate | at least 66.5 Mbaud | 66.67 Mbaud | R09, bench `workload` |
+| Bit-exact to the model with random valid gaps | every symbol | every symbol | R09, bench `gaps` |
+| Standard cells | about 32,000 planned, 64,000 at most | 37,001 synthesized, 44,129 placed | R09 |
+| Outline | L, 1.6:1 box, notch 40% x 45%; die at most 1,880,000 um2 | die 1,730.40 x 1,084.86 um, 1,877,242 um2, notch from (1,038.24, 597.24) um | R09 |
+| Starting utilization | 52% of the area left by SRAMs and halos | 52.4% at the floorplan, 59.4% as placed without fill | R09, `make flow-check-final` |
+| Scan | 8 chains within 10% | 8 chains of 474 to 475 flops, flushed | R09, `make scan-flush-final` |
+| Branch input and equalized output delay | 3.4 ns and 2.6 ns | met, within the slack above | R09 |
+| Port-register skew | 2% of the period or 300 ps | 0.027 ns (core_clk), 0.016 ns (axi_clk) in func, 0.066 ns in shift | R09 |
+| Transition | 1.0 ns on every net (own design rule) | no pin over, one net within 20% | R09, `runs/stage_counts.rst` |
+| Static IR drop | 3% per rail | 0.054% (0.65 mV), fed only at the top's TopMetal2 strap crossings | R09 |
+| Power on the workload, typical corner | none | 58.8 mW | R09 |
+| DRC, LVS, antennas, routing | clean | clean (main DRC rules) | R09 |
+
+Pictures of the placement by unit with the worst setup path, and of the
+global-route congestion, are in `doc/layout_units.png` and
+`doc/layout_congestion.png`.
 
 ## Status
 
 Closed: the specification (`doc/interface.rst`), the design plan
 (`doc/plan.rst`), the reference model, the RTL at EQ_TAPS = 4, the
 testbench with twelve runs and a test-mode bench, the constraints of both
-modes, the flow from RTL to GDS, the hand-off views, the broadcast table
-(`doc/broadcast_table.rst`) and the whole sign-off (SIGNOFF PASS, R06).
-The second review of the plan (`doc/design_review.rst`, R17 to R19) is
-closed: steering now measures the restored weight after a revert, a core
-reset reloads only committed settings, and acquisition from the unit
-centre tap is tested against the transmitted symbols.
+modes with a transition limit of 1.0 ns, the flow from RTL to GDS at the
+fixed outline, the hand-off views with the LEF and Liberty committed in
+`views/`, the hand-off notes (`doc/handoff.rst`) with a check of the views
+from a minimal top (`make handoff-check`), the broadcast table
+(`doc/broadcast_table.rst`) and the whole sign-off (SIGNOFF PASS, R09).
+The review items of `doc/design_review.rst`, R1 to R24, each have their
+test or run.
 
-RTL freeze: the RTL was frozen at `59e0178` and changed once since, at
-`dcc1add`, for review items R17 and R19. It is frozen again there, and a
-further change needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL is frozen at `dcc1add` and did not change for the
+closure.
 
-Open: the outline, recomputed for `dcc1add` in `doc/plan.rst`, is to join
-the specification's limits, and the hand-off views have not yet been read
-by the modem top. Three mutants survive with the reasons given in
-`doc/verification.rst`, which also lists what no bench run covers (a COMMIT
-in the last cycle before an AXI reset, the committed settings at power-up).
-The DRC ran without the kit's extra rules, as a release of over 10,000
-cells does.
+Open: the hand-off views have been read by the minimal top of
+`make handoff-check` only, not by the modem top. Three mutants survive
+with the reasons given in `doc/verification.rst`. The kit's density rules
+were not run, and the block carries no metal fill. The shift constraints
+are not resolved for the top.
 
 ## Use
 
@@ -70,8 +74,8 @@ coverage, mutants), the flow through placement, the floorplan and scan
 check, the equivalence of the placed netlist with the RTL, and the early
 sign-off run. `make signoff` rebuilds everything from the RTL to the GDS and
 runs the whole sign-off and the project's own checks (scan flush, four-state
-simulation, floorplan, clock report, broadcast table, views). Other targets
-are listed by `make help`.
+simulation, floorplan, clock report, broadcast table, views and their check
+from a minimal top). Other targets are listed by `make help`.
 
 Required tools: the sign-off command `signoff`, which is the project's
 sign-off (only `SIGNOFF PASS` is signed off), Verilator, KLayout, OpenROAD,
@@ -93,4 +97,5 @@ platform from `$FLOW_HOME`.
 | `signoff/`, `designs/` | sign-off configuration and design description |
 | `tools/` | tool commands, synthesis script, versions |
 | `doc/` | specification, plan, hand-off notes, design review, verification |
+| `views/` | committed LEF and Liberty views, generated |
 | `runs/` | table of runs and their records |
