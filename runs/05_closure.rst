@@ -128,9 +128,30 @@ with no violation.
 6 Full DRC deck
 ===============
 
-@DRC_FULL@
+The kit's full deck, with its extra rules, ran once on the final layout of
+R09 with ``make drc-full``, which runs the sign-off's DRC from a copy of
+the configuration without ``extra_rules = false``. It took 35 min 33 s and
+found no marker::
 
-7 Not checked
+   PASS  drc          3 of 3 items passed, 2127 s
+   deck: ran 862 KLayout rules
+   note: density was not checked
+
+The sign-off of every run leaves the extra rules out (590 rules), as it
+allows for a block of over 10,000 cells.
+
+7 Clean checkout
+================
+
+Run R10 repeated ``make signoff`` from a clean checkout of ``e4f5237`` with
+an empty home folder, in 17 min 37 s. It rebuilt synthesis, every layout
+stage and the views, and gave SIGNOFF PASS (31 checks) with the figures of
+R09, so the record check passed (16 of 16 items) and the rebuilt check
+found the committed LEF and Liberty equal to the rebuilt ones. The
+project's nine steps passed, the hand-off check among them, and the
+generated broadcast table came out unchanged.
+
+8 Not checked
 =============
 
 The kit's density rules did not run, and the block carries no metal fill.

@@ -120,6 +120,16 @@ decided something.
      - 0
      - 628,771 um2 of cells, 54.6 % of the core
      - ``05_closure.rst``
+   * - R10
+     - e4f5237, clean checkout
+     - ``make signoff``, SIGNOFF PASS
+     - +0.598
+     - 0.00
+     - +0.160, fast corner
+     - 50, free tracks on every edge
+     - 0, and 0 with the kit's extra rules (``make drc-full`` on R09)
+     - as R09, record check passed
+     - ``05_closure.rst``
 
 WNS of a synthesis is its own estimate of the layout, not a timing report.
 Overflow at placement comes from a trial global route. Hold before the

@@ -35,7 +35,7 @@ SIGNOFF PASS with the figures recorded in `runs/signoff.csv`.
 | Transition | 1.0 ns on every net (own design rule) | no pin over, one net within 20% | R09, `runs/stage_counts.rst` |
 | Static IR drop | 3% per rail | 0.054% (0.65 mV), fed only at the top's TopMetal2 strap crossings | R09 |
 | Power on the workload, typical corner | none | 58.8 mW | R09 |
-| DRC, LVS, antennas, routing | clean | clean (main DRC rules) | R09 |
+| DRC, LVS, antennas, routing | clean | clean; DRC also clean with the kit's extra rules | R09, `make drc-full` |
 
 Pictures of the placement by unit with the worst setup path, and of the
 global-route congestion, are in `doc/layout_units.png` and
@@ -60,7 +60,8 @@ closure.
 Open: the hand-off views have been read by the minimal top of
 `make handoff-check` only, not by the modem top. Three mutants survive
 with the reasons given in `doc/verification.rst`. The kit's density rules
-were not run, and the block carries no metal fill. The shift constraints
+were not run, and the block carries no metal fill. The full DRC deck with
+the kit's extra rules ran once, on R09, and found nothing. The shift constraints
 are not resolved for the top.
 
 ## Use
