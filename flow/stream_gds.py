@@ -100,7 +100,11 @@ def main():
             cell.delete()
         unused = [cell for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and cell.parent_cells() == 0]
 
-    layout.write(arguments.gds_path)
+    # Zero time stamps, so that the same layout always streams to the same
+    # bytes and the release can give the GDS's checksum.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(arguments.gds_path, save_options)
     print(f"stream: {arguments.gds_path}, {layout.cells()} cells, notch clear")
 
 
