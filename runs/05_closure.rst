@@ -151,6 +151,19 @@ found the committed LEF and Liberty equal to the rebuilt ones. The
 project's nine steps passed, the hand-off check among them, and the
 generated broadcast table came out unchanged.
 
+The stream then wrote the time of each run into the GDS headers, so two
+streams of one layout differed in those bytes alone. It now writes zero
+time stamps, and run R11 repeated ``make signoff`` from a clean checkout
+of ``b6eaa72``. Only the stream and what reads the GDS ran again, and the
+verdict was SIGNOFF PASS with the recorded figures in 13 min 26 s. The
+release run R12, ``signoff run --release`` on the same checkout, gave SIGNOFF PASS (31 checks, nothing open), with the bars of a release::
+
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   PASS  record       16 of 16 items passed, 0 s
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   figures: ... power_mw=58.799 period_ns=7.5 setup_slack_ns=0.59801 hold_slack_ns=0.15992
+   SIGNOFF PASS combiner_equalizer: 31 passed; not applicable: frozen, levels, faults
+
 8 Not checked
 =============
 

@@ -130,6 +130,26 @@ decided something.
      - 0, and 0 with the kit's extra rules (``make drc-full`` on R09)
      - as R09, record check passed
      - ``05_closure.rst``
+   * - R11
+     - b6eaa72, clean checkout
+     - ``make signoff``, SIGNOFF PASS
+     - +0.598
+     - 0.00
+     - +0.160, fast corner
+     - 50, free tracks on every edge
+     - 0
+     - as R09, record check passed
+     - ``05_closure.rst``
+   * - R12
+     - b6eaa72, clean checkout
+     - ``signoff run --release``, SIGNOFF PASS
+     - +0.598
+     - 0.00
+     - +0.160, fast corner
+     - 50, free tracks on every edge
+     - 0
+     - as R09
+     - ``05_closure.rst``
 
 WNS of a synthesis is its own estimate of the layout, not a timing report.
 Overflow at placement comes from a trial global route. Hold before the

@@ -50,19 +50,54 @@ modes with a transition limit of 1.0 ns, the flow from RTL to GDS at the
 fixed outline, the hand-off views with the LEF and Liberty committed in
 `views/`, the hand-off notes (`doc/handoff.rst`) with a check of the views
 from a minimal top (`make handoff-check`), the broadcast table
-(`doc/broadcast_table.rst`) and the whole sign-off (SIGNOFF PASS, R09).
+(`doc/broadcast_table.rst`), the whole sign-off (SIGNOFF PASS, R09) and
+release 1.0 (SIGNOFF PASS with `--release`, R12).
 The review items of `doc/design_review.rst`, R1 to R24, each have their
 test or run.
 
 RTL freeze: the RTL is frozen at `dcc1add` and did not change for the
 closure.
 
+The full DRC deck with the kit's extra rules ran once, on R09, and found
+nothing.
+
 Open: the hand-off views have been read by the minimal top of
 `make handoff-check` only, not by the modem top. Three mutants survive
 with the reasons given in `doc/verification.rst`. The kit's density rules
-were not run, and the block carries no metal fill. The full DRC deck with
-the kit's extra rules ran once, on R09, and found nothing. The shift constraints
+were not run, and the block carries no metal fill. The shift constraints
 are not resolved for the top.
+
+## Release 1.0
+
+Version 1.0 is the layout of R09, rebuilt and signed off from a clean
+checkout of commit `b6eaa72`. Later commits change documents only. The
+release is summarized below.
+
+| Item | Value |
+|---|---|
+| Version | 1.0, tag `v1.0` |
+| Commit of the figures | `b6eaa72` (RTL frozen at `dcc1add`) |
+| Release run | R12, `signoff run signoff/combiner_equalizer.toml --release` on a clean checkout of `b6eaa72`: SIGNOFF PASS |
+| Clean rebuild | R11, `make signoff` on the same checkout: SIGNOFF PASS, recorded figures repeated, project checks passed |
+| Full DRC deck | `make drc-full` on R09: no marker of 862 rules |
+| Rebuild command | `make signoff` |
+
+The views of the release and their SHA-256 sums are listed below. The
+LEF and both Liberty models are also committed in `views/`. The GDS is
+streamed with zero time stamps, so a rebuild gives the same bytes.
+
+| View | File in `build/views/` | SHA-256 |
+|---|---|---|
+| GDS | `combiner_equalizer.gds` | `aed6ec28543a386501e905c7a143b441b8322a91a72eb4b8a36c34ac6cb60325` |
+| LEF | `combiner_equalizer.lef` | `6cc00cf34f0be912833130c0ffdb17325a8b112ebf06d42dbb96fe00240ae9a0` |
+| Liberty, slow | `combiner_equalizer_slow.lib` | `b89d2cd812249a130b7f9546b6bcc4886e9bbeab5fe09cc2ee40e9c8cbb4e7e6` |
+| Liberty, fast | `combiner_equalizer_fast.lib` | `fe9e603873d8293f5c2660270c0904e535424e35ad16f5332685216e227a87c7` |
+| Netlist | `combiner_equalizer.v` | `9628e69bcd53ca0c0e37e8edbec433926f4e9886a404b71d554a3837d07b190f` |
+| SPEF | `combiner_equalizer.spef` | `4839c8dd900997fda8bf955b93a8fb6dcda86ab784860fbe4bda2b120bfd4ff5` |
+| SDC for the top, slow | `combiner_equalizer_slow.sdc` | `c00233312655bc34fd9ee8c8d38f8efa1cab989f263403595fa3e9f73abd9cc9` |
+| SDC for the top, fast | `combiner_equalizer_fast.sdc` | `e6ea6e0e2067811c6e16dc45d87efb9930159135a7247b3a80b8200ad1656e28` |
+
+Closed and open items at the release are those of the status above.
 
 ## Use
 
