@@ -5,8 +5,9 @@
 # ==========================================================================
 
 import argparse
-import hashlib
 import sys
+
+from rst_tables import sha256, table
 
 CORNERS = ["slow", "fast"]
 # report name: label, source registers, endpoints
@@ -138,20 +139,8 @@ def check_corners(reports):
         raise FormatError("the corners give different register totals")
 
 
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
-def table(header, rows):
-    widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
-    lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
-    return lines + [rule]
 
 
 def literal(name):

@@ -10,6 +10,8 @@ import re
 import sys
 import textwrap
 
+from rst_tables import table
+
 BEGIN_MARK = ".. pin tables begin"
 END_MARK   = ".. pin tables end"
 
@@ -170,14 +172,6 @@ def row_name(row):
 # Tables
 # --------------------------------------------------------------------------
 
-def table(header, lines):
-    widths = [max(len(cell) for cell in column) for column in zip(header, *lines)]
-    rule = "  ".join("=" * width for width in widths)
-    out = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    for line in lines:
-        out.append("  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip())
-    out.append(rule)
-    return out
 
 
 def signal_tables(design):

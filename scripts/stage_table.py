@@ -5,13 +5,14 @@
 # ==========================================================================
 
 import argparse
-import hashlib
 import json
 import os
 import re
 import subprocess
 import sys
 import textwrap
+
+from rst_tables import sha256, table
 
 STAGES  = ["placed", "clock_tree", "global_route", "routed", "eco", "final"]
 MODES   = ["func", "shift"]
@@ -62,12 +63,6 @@ class TableError(Exception):
     pass
 
 
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def number(text, where):
@@ -204,12 +199,6 @@ def signoff_rows(path, flow_dir):
 # Output
 # --------------------------------------------------------------------------
 
-def table(header, rows):
-    widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
-    lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
-    return lines + [rule]
 
 
 def paragraph(text):
