@@ -16,7 +16,11 @@ set_wire_rc -signal -layers {Metal3 Metal2}
 set_wire_rc -clock  -layers {Metal5 Metal4}
 set_timing_derate -late  1.05
 set_timing_derate -early 0.95
-set_dont_use [concat $dont_use_cells $delay_cells]
+
+# Placement repairs to the limits alone, as the clocks are still ideal. The
+# margins and the bar on delay cells apply from the clock tree on. A placed
+# netlist repaired with them left the equivalence check without an answer.
+set_dont_use $dont_use_cells
 
 # --------------------------------------------------------------------------
 # Tie cells
@@ -49,9 +53,15 @@ for {set names [tied_buffers]} {$names ne {}} {set names [tied_buffers]} {
 foreach tie_port {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
   repair_tie_fanout $tie_port
 }
+
+# The new ties are named after their loads, so they get names of their own
+# that no report can take for those registers.
 set tie_nets {}
+set index    0
 foreach tie [get_cells -filter "ref_name =~ $tie_pattern"] {
   lappend tie_nets {*}[get_nets -of_objects [get_pins -of_objects $tie -filter "direction == output"]]
+  [sta::sta_to_db_inst $tie] rename "tie_$index"
+  incr index
 }
 set_dont_touch $tie_nets
 puts "ties: [llength $tie_nets] tie nets"
@@ -308,11 +318,11 @@ puts "antenna: $diodes diodes at input pins"
 
 
 estimate_parasitics -placement
-repair_design -slew_margin $design_margin -cap_margin $design_margin
+repair_design
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 
