@@ -281,6 +281,9 @@ def classify(layout, settings, macros):
             for net in nets_of[name]:
                 for inst, _ in layout["nets"][net][1]:
                     unit = cells.get(inst)
+                    if inst not in cells and "." in inst:
+                        # an SRAM, whose constant pins take many ties
+                        unit = unit_of_instance.get(inst.split(".")[0])
                     if inst != name and unit in order:
                         votes[unit] += 1
             if votes:
