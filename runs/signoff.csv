@@ -1,15 +1,15 @@
 name,figure,value
 combiner_equalizer,bench_throughput_mbaud,66.67
-combiner_equalizer,cell_area_um2,628771
+combiner_equalizer,cell_area_um2,635789
 combiner_equalizer,core_area_um2,1.85589e+06
 combiner_equalizer,die_area_um2,1.87724e+06
 combiner_equalizer,excepted_endpoints,7408
 combiner_equalizer,exceptions,11
-combiner_equalizer,hold_slack_ns,0.15992
+combiner_equalizer,hold_slack_ns,0.164779
 combiner_equalizer,max_delays_ns,50.5
 combiner_equalizer,period_ns,7.5
-combiner_equalizer,power_mw,58.7988
-combiner_equalizer,setup_slack_ns,0.598005
+combiner_equalizer,power_mw,59.2992
+combiner_equalizer,setup_slack_ns,0.349229
 combiner_equalizer,synth_cells,37001
 combiner_equalizer,timed_endpoints,26349
-combiner_equalizer,wire_length_um,1.69725e+06
+combiner_equalizer,wire_length_um,1.72428e+06
