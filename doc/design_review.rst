@@ -131,22 +131,22 @@ The findings are listed below in the order they were raised.
      - Neither mode's constraints set a maximum transition, so repair held nets to the library's 2.5 ns. The worst setup path of R06 had a ``sg13g2_nor2_1`` of the read multiplexer driving about 1 mm of wire, 119 fF at 1.5 ns of slew and 1.2 ns of delay.
      - medium
      - Both modes set 1.0 ns on every net, and repair keeps 15% in hand for the sign-off's 1.12 times the nominal capacitance. Each constant load gets a tie cell of its own, because the timer gives a constant net no slew and repair had strung buffers along the tie nets unchecked (33 pins up to 1.19 ns at the first attempt).
-     - sign-off ``electrical`` in R08 and R09, no pin over 1.0 ns; nets within 20% of the limit counted at each stage in ``runs/stage_counts.rst``
+     - sign-off ``electrical`` in R08, R09 and R13, no pin over 1.0 ns; nets within 20% of the limit counted at each stage in ``runs/stage_counts.rst``
    * - R21
      - The taps and status words crossed the die bit by bit, from the equalizer below the notch and the detectors to the read multiplexer by the AXI pins in the south-west.
      - medium
      - The AXI pins are centred on the notch's inner edge, so the slave and its read multiplexer lie between the equalizer and the detectors. A readback multiplexer inside the equalizer was not written. The layout is flat, so a module boundary does not place cells, and a registered one would add an AXI cycle to every tap read.
-     - placement picture of R09 (``doc/layout_units.png``) and its worst paths, in ``runs/05_closure.rst``
+     - placement picture of R13 (``doc/layout_units.png``) and its worst paths, in ``runs/05_closure.rst``
    * - R22
      - The committed pictures showed only the SRAMs and the notch, so a reader could not judge whether the floorplan follows the data flow.
      - low
      - A placement picture with the cells coloured by unit and the worst setup path, and the global-route congestion map.
-     - ``make flow-picture-units`` and ``make flow-picture-congestion`` on R09
+     - ``make flow-picture-units`` and ``make flow-picture-congestion`` on R13
    * - R23
      - A top-level net into an input ends on a gate of the block that the top's antenna check cannot see where the abstract carries no antenna figures.
      - medium
      - A diode ``sg13g2_antennanp`` stands at each input pin beside its port buffer, and every LEF pin carries the gate and diffusion areas of its net. The layout tool's abstract already gave the areas of 176 of the 202 signal pins, and the 26 unread inputs now state zero.
-     - sign-off ``antenna`` in R09; ``make handoff-check``, whose top reads the LEF's areas
+     - sign-off ``antenna`` in R13; ``make handoff-check``, whose top reads the LEF's areas
    * - R24
      - The sign-off ran the kit's main DRC rules only, as it allows for a release of over 10,000 cells.
      - low

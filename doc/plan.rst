@@ -38,7 +38,7 @@ gaps in ``br_valid``. One symbol leaves per two accepted samples, which is
 
 Measured figures in this document name one of the runs below. Every other
 figure is planned or derived in the text. Figures of the layout come from
-R09, and those of R06 are kept where the text compares the two.
+R13, and those of R06 are kept where the text compares the two.
 
 =====================================  ==========================================================
 Run                                    Content
@@ -57,10 +57,11 @@ final run (R06)                        the synthesis of the RTL at commit dcc1ad
                                        stage to the GDS (``make flow-final``), the hand-off views
                                        (``make views``) and the whole sign-off on commit d5a76d2,
                                        which passed
-closure run (R09)                      the same synthesis laid out again at the fixed outline
-                                       with the constraints and flow of commit 4fc6ce8, and the
-                                       whole sign-off, which passed and whose figures were
-                                       recorded
+closure run (R09)                      the same synthesis at the fixed outline with the flow of
+                                       commit 4fc6ce8, whose sign-off passed
+final layout (R13)                     the same synthesis and constraints with the placement
+                                       repair of commit ed5a2c7, and the whole sign-off, which
+                                       passed and whose figures were recorded
 equalizer trials                       synthesis of ``lms_equalizer`` alone at 4, 6, 8 and 10 taps
 6-tap trial (R01)                      synthesis of the block at EQ_TAPS = 6
 =====================================  ==========================================================
@@ -150,7 +151,7 @@ cell (sg13g2_mux2_1), so that case analysis in the constraints has a fixed
 pin to act on.
 
 The registers behind the input registers are clocked through 18 clock
-gates (sg13g2_slgcp_1 in the ``clock_gate`` wrapper, final layout of R09).
+gates (sg13g2_slgcp_1 in the ``clock_gate`` wrapper, final layout of R13).
 The sample step enables them, except in the steering controller, whose
 gates follow the window end.
 
@@ -229,14 +230,14 @@ after the clock tree must cover.
 
 Hold is repaired after the clock tree, after global routing and once more
 on the routed layout, each time to a margin of 0.15 ns at both corners and
-across the axi_clk window (0.1 ns in R06). Only hold repair may use the
-delay cells (sg13g2_dlygate4sd*), because on a path that also needs speed
-they cost setup slack. The repair on the routed layout also times the shift
-mode at both corners. The functional constraints hold ``scan_en`` at 0, so
-only this repair covers the scan enable paths. The margin, held against
-the SRAMs' long hold times and against capture up to 0.6 ns late in
-axi_clk, takes 2,006 cells in the final layout of R09, 1,482 buffers and
-524 delay cells (1,195 in R06).
+across the axi_clk window (0.1 ns in R06). From the clock tree on, only
+hold repair may use the delay cells (sg13g2_dlygate4sd*), because on a path
+that also needs speed they cost setup slack. The repair on the routed
+layout also times the shift mode at both corners. The functional
+constraints hold ``scan_en`` at 0, so only this repair covers the scan
+enable paths. The margin, held against the SRAMs' long hold times and
+against capture up to 0.6 ns late in axi_clk, takes 2,262 cells in the
+final layout of R13, 1,536 buffers and 726 delay cells (1,195 in R06).
 
 The axi_clk window moves setup and hold in opposite directions. A path from
 core_clk to axi_clk has its least setup time when ``s_axi_aclk`` arrives
@@ -250,7 +251,7 @@ one cycle. Across the L these wires run round the SRAM column and the notch
 for up to 2.2 mm (planned). In the placed run of the trial netlist the
 copies stand between 12 and 1,022 um east of the west edge, near the gates
 that they enable, and the farthest is 1.41 mm (Manhattan) from the
-``br_valid`` pin. In R09 the valid broadcast keeps 5.113 ns of setup slack
+``br_valid`` pin. In R13 the valid broadcast keeps 5.278 ns of setup slack
 at the slow corner (broadcast slack and fanout, section 2), against
 4.849 ns in R06.
 
@@ -258,8 +259,8 @@ The error register is copied into EQ_TAPS / 2 operand registers, one for
 each complex update multiplier, on the next step. Each copy feeds the four
 real multipliers of its tap pair, 2 x EQ_TAPS real multipliers in all
 (8 at EQ_TAPS = 4). Each hop takes one cycle, the first with wire alone
-and the second with the multiply. In R09 the hop through the multipliers
-keeps 0.874 ns of setup slack at the slow corner (0.602 ns in R06).
+and the second with the multiply. In R13 the hop through the multipliers
+keeps 0.714 ns of setup slack at the slow corner (0.602 ns in R06).
 
 Setup repair aims 0.3 ns past zero slack, the band in which an endpoint
 counts as near-critical (0.1 ns in R06). Both modes hold every net to
@@ -267,47 +268,53 @@ counts as near-critical (0.1 ns in R06). Both modes hold every net to
 a slower edge means a weak driver on a long wire, whose delay swings widely
 with load and corner. Repair keeps 15% inside the slew and capacitance
 limits, because the sign-off extracts the slow corner at 1.12 times the
-nominal capacitance that the flow extracts. In R09 no pin exceeds the
-limit, and the slowest edge is 0.946 ns, at the D pin of
-``u_delay_div.bypass_sample_2[4]`` at the slow corner.
+nominal capacitance that the flow extracts. In R13 no pin exceeds the
+limit, and the slowest edge is 0.929 ns, at the D pin of
+``u_delay_div.bypass_sample_2[0]`` at the slow corner.
+
+These margins apply from the clock tree on. Placement, where the clocks are
+still ideal, repairs to the limits alone and may use the delay cells,
+because a placed netlist repaired with the margins left the equivalence
+check without an answer. The placement repair of R13 inserted no delay
+cell.
 
 The clock tree grows from ``clk`` with at most eight loads on a buffer and
 a skew limit of 0.08 ns (0.15 ns in R06). The tree builder holds part of
-the limit back for what repair and routing add, and in R09 it built the
-tree of core_clk with 809 buffers and 49 ps of skew.
+the limit back for what repair and routing add, and in R13 it built the
+tree of core_clk with 711 buffers and 52.6 ps of skew.
 
-The sign-off of R09 times the final layout with its own extraction, in
+The sign-off of R13 times the final layout with its own extraction, in
 both modes and at the slow, typical and fast corners, and every path meets
 its budget. Its main timing figures are compared with those of R06 below.
 
 =============  =========  =========  ====================================================
-Figure         R09        R06        Where in R09
+Figure         R13        R06        Where in R13
 =============  =========  =========  ====================================================
-setup slack    +0.598 ns  +0.181 ns  slow corner, port ``s_axi_araddr[5]`` to
-                                     ``u_axi.s_axi_rdata[10]``
-hold slack     +0.160 ns  +0.139 ns  fast corner, ``u_combiner_delay.g_stages.stage[188]``
-                                     to ``stage[217]``
-clock latency  1.539 ns   1.440 ns   mean arrival of core_clk at the slow corner
-clock skew     0.107 ns   0.125 ns   sign-off figure
-port skew      0.066 ns   0.063 ns   largest offset of a port register from the mean
+setup slack    +0.349 ns  +0.181 ns  slow corner, port ``s_axi_araddr[2]`` to
+                                     ``u_axi.s_axi_rdata[8]``
+hold slack     +0.165 ns  +0.139 ns  fast corner, ``u_combiner_delay.g_stages.stage[103]``
+                                     to ``stage[74]``
+clock latency  1.494 ns   1.440 ns   mean arrival of core_clk at the slow corner
+clock skew     0.103 ns   0.125 ns   sign-off figure
+port skew      0.063 ns   0.063 ns   largest offset of a port register from the mean
                                      arrival of its clock, in the shift mode
 =============  =========  =========  ====================================================
 
 In the shift mode every flop is a port register, through the scan chains.
 The functional port registers, which set the port budgets, lie within
-0.027 ns of the mean arrival for core_clk and 0.016 ns for axi_clk at the
+0.040 ns of the mean arrival for core_clk and 0.007 ns for axi_clk at the
 slow corner.
 
-The worst setup path of R09 stays within 110 um of the south edge. It
-enters at the pin of ``s_axi_araddr[5]`` (x = 1,084 um), runs through the
-address decode and the read multiplexer as far west as x = 575 um, and
-ends at the read data register at x = 1,149 um. The worst path of core_clk
-keeps +0.763 ns, from ``u_delay_main.write_pointer[0]`` to the pin B_MEN of
-``u_delay_main.u_bank_low.u_macro``. In R06 the worst path ran from
+The worst setup path of R13 stays within 110 um of the south edge. It
+enters at the pin of ``s_axi_araddr[2]`` (x = 1,069 um), runs through the
+address decode and the read multiplexer as far west as x = 597 um, and
+ends at the read data register at x = 1,160 um. The worst path of core_clk
+keeps +0.651 ns, from ``u_detector.sum_pos[4]`` to
+``u_steering.half_dispersion[31]``. In R06 the worst path ran from
 ``u_equalizer.even_tap_i[31]`` below the notch to ``u_axi.s_axi_rdata[4]``
-in the south-west (section 6.5). The worst hold path of R09 joins two
+in the south-west (section 6.5). The worst hold path of R13 joins two
 stages of the combiner's settings delay, with no cell between them, near
-the south-west corner (x = 33 to 43 um, y = 159 to 163 um).
+the south-west corner (x = 41 to 52 um, y = 136 to 147 um).
 
 5 Sizing
 ========
@@ -359,8 +366,8 @@ total               36,556  3,735      492,185     4
 
 The unit counts leave out the netlist's 533 buffers and 2 tie cells, so the
 trial netlist holds 37,091 standard cells. The synthesis of the RTL at
-dcc1add, which R06 and R09 lay out, gives 37,001 standard cells with 3,795
-registers. The final layout of R09 places 44,129 without fill (42,355 in
+dcc1add, which R06 and R13 lay out, gives 37,001 standard cells with 3,795
+registers. The final layout of R13 places 44,101 without fill (42,355 in
 R06), after the tie cells, the scan enable tree, the antenna diodes of the
 inputs, the clock tree, and the repair and hold buffers.
 
@@ -370,7 +377,7 @@ timer gives a constant net no slew, so repair would string buffers along
 such a net unchecked. Before global placement the buffers behind a tie are
 therefore removed, every constant load gets a tie cell of its own, which
 the placer puts beside it, and the tie nets are marked don't-touch. The
-final layout of R09 holds 1,436 tie cells.
+final layout of R13 holds 1,436 tie cells.
 
 6 Floorplan
 ===========
@@ -385,10 +392,10 @@ utilization plus the SRAMs with their halos, and the die has been fixed in
 the layout settings since. The cell area counts every flop at the area of
 its scan twin, because the scan swap follows the floorplan.
 
-The sizing is derived below. Figures come from the floorplan stage of R09,
-which repeats the sizing from the synthesis of the RTL at dcc1add, and the
-targets from the layout settings. The values are rounded from the exact
-figures of the floorplan stage.
+The sizing is derived below. Figures come from the floorplan stage of R13,
+the same as that of R09, which repeats the sizing from the synthesis of the
+RTL at dcc1add, and the targets from the layout settings. The values are
+rounded from the exact figures of the floorplan stage.
 
 =====================================================  =======================================
 Step                                                   Value
@@ -403,8 +410,8 @@ die, with margins of 3.84 and 3.78 um                  1,730.40 x 1,084.86 um, 1
 notch, from (1,038.24, 597.24) to the die corner       692.16 x 487.62 um
 drawn L                                                1,539,731 um2, 82.0% of the die box
 rows after the notch and SRAM cuts                     1,059,013 um2
-utilization of the rows                                52.4% at floorplan, 59.4% in the
-                                                       final layout of R09 (57.4% in R06),
+utilization of the rows                                52.4% at floorplan, 60.0% in the
+                                                       final layout of R13 (57.4% in R06),
                                                        fill excluded
 =====================================================  =======================================
 
@@ -413,8 +420,8 @@ stops when the cells at scan area fill more than 53% of the rows of the
 fixed die. With the die fixed, a new netlist moves neither the outline nor
 the pins that the hand-off notes give. The specification's limits hold the
 outline as a goal, a die of at most 1,880,000 um2, which the sign-off of
-R09 confirms. The sign-off counts the cells of R09 without fill and the
-SRAMs against the whole core box, notch included, and gives 54.6% of the
+R13 confirms. The sign-off counts the cells of R13 without fill and the
+SRAMs against the whole core box, notch included, and gives 55.0% of the
 core (53.5% in R06).
 
 The planning figures of 63.5 um2 a scan flop and 11 um2 for each other
@@ -449,10 +456,10 @@ In a pair the lower SRAM is mirrored (MX, pins up) and the upper one is not
 The halos take 10 um from each side, which leaves 40.48 um of rows for the
 write data, addresses and read registers. During global placement a region
 over each channel holds the cells on that pair's SRAM pins (196 cells each
-in R09, as in R06, where they took 26% of the channel) and keeps other
+in R13, as in R06, where they took 26% of the channel) and keeps other
 cells out. The backs of the two pairs meet across two halos.
 
-The SRAM positions, the same in R06 and R09, are listed below.
+The SRAM positions, the same in R06 and R13, are listed below.
 
 ==================================  ======  ==========  ==============  ==============
 Instance                            Pair    Orient      y from (um)     y to (um)
@@ -470,48 +477,51 @@ With its halos the column spans x = 3.84 to 726.75 um and y = 371.79 to
 -----------
 
 Each region is sized from its units' cell area in the first synthesis at
-the core's 52% utilization. The planned regions and the final layout of R09
+the core's 52% utilization. The planned regions and the final layout of R13
 are compared below. Placed positions in um are the 10th to 90th
 percentiles of the positions of the unit's cells, found by the prefix of
-their instance names.
+their instance names. Tie cells carry names of their own, so they count in
+no unit.
 
 =========================================  =============================  ============  ===========================================
-Region                                     Units                          Area at 52%   Final layout (R09)
+Region                                     Units                          Area at 52%   Final layout (R13)
 =========================================  =============================  ============  ===========================================
-SRAM channels                              delay lines                    31,200 um2    in the channels, with 209 of the 907 cells
-                                                                                        of the main line just below the column
-west edge at the channel mouths            input stage                    23,000 um2    port registers at x = 25 to 135,
-                                                                                        y = 539 to 913, and the unit as a whole,
-                                                                                        mostly settings, at x = 303 to 536,
-                                                                                        y = 25 to 183
-south-west, below the column               AXI slave, detector, steering  229,100 um2   combiner here (x = 278 to 682,
-                                                                                        y = 195 to 323), steering controller along
+SRAM channels                              delay lines                    31,200 um2    108 of the 286 cells of the main line and
+                                                                                        120 of the 289 of the diversity line in
+                                                                                        their channels, and 178 of the main line
+                                                                                        just below the column
+west edge at the channel mouths            input stage                    23,000 um2    port registers at x = 27 to 131,
+                                                                                        y = 542 to 913, and the unit as a whole,
+                                                                                        mostly settings, at x = 305 to 533,
+                                                                                        y = 25 to 302
+south-west, below the column               AXI slave, detector, steering  229,100 um2   combiner here (x = 275 to 682,
+                                                                                        y = 198 to 323), steering controller along
                                                                                         the south edge (x = 161 to 1,063,
                                                                                         y = 25 to 176)
-east of the column, into the bottom bar    interpolator, matching delay,  308,400 um2   interpolator as planned (x = 787 to 1,004,
+east of the column, into the bottom bar    interpolator, matching delay,  308,400 um2   interpolator as planned (x = 787 to 1,003,
                                            combiner, settings delays                    y = 546 to 1,004), detector below it
-                                                                                        (x = 798 to 1,003, y = 244 to 471)
-bottom bar east, below the notch           equalizer, output registers    347,500 um2   as planned (x = 1,164 to 1,646,
+                                                                                        (x = 800 to 1,004, y = 240 to 471)
+bottom bar east, below the notch           equalizer, output registers    347,500 um2   as planned (x = 1,163 to 1,646,
                                            on the notch edge                            y = 100 to 520)
-south edge, about the AXI pins             \-                             \-            AXI slave (x = 508 to 1,220,
-                                                                                        y = 32 to 119)
+south edge, about the AXI pins             \-                             \-            AXI slave (x = 526 to 1,227,
+                                                                                        y = 28 to 119)
 =========================================  =============================  ============  ===========================================
 
 Only the channel regions are set by the floorplan. The other regions come
-from timing-driven placement. In R09, as in the placed run of the trial
+from timing-driven placement. In R13, as in the placed run of the trial
 netlist (R03), it puts the combiner south of the column and the detector
 east of it, below the interpolator. The steering controller lies along the
 south edge. The AXI slave follows its pins, which are centred on the
 notch's inner edge (section 6.5), so the slave and its read multiplexer lie
 between the equalizer and the detector.
 
-The placement of R09 is shown below, with the cells coloured by unit and
+The placement of R13 is shown below, with the cells coloured by unit and
 the worst setup path of section 4.
 
 .. figure:: layout_units.png
    :width: 100%
 
-   Standard cells of R09 by unit, and the worst setup path at the slow corner
+   Standard cells of R13 by unit, and the worst setup path at the slow corner
 
 6.5 Pins
 --------
@@ -539,7 +549,7 @@ pins                             ``test_mode``, ``scan_*``,
 whole L                          VDD, VSS                       TopMetal1  50 um    \-
 ===============================  =============================  =========  =======  =====
 
-In R09 the AXI pins run from x = 781.44 to 1,295.04 um, centred on the
+In R13 the AXI pins run from x = 781.44 to 1,295.04 um, centred on the
 notch's inner edge at x = 1,038.24 um, and the clock, reset, test and scan
 pins from x = 665.28 to 756.48 um. The slave reads most of its status
 words from the equalizer below the notch and from the detector west of it,
@@ -561,23 +571,23 @@ stripes, and TopMetal2 belongs to the top. The SRAMs block Metal1 to Metal4,
 so the step and error wires that pass the column or the notch run in the
 channels or on Metal5 between the supply straps.
 
-In R09 the router lays 1.70 m of wire on Metal1 to Metal5, 0.66 m of it on
-Metal3, with 311,510 vias, and ends with 0 violations (1.72 m and 302,872
+In R13 the router lays 1.72 m of wire on Metal1 to Metal5, 0.69 m of it on
+Metal3, with 307,196 vias, and ends with 0 violations (1.72 m and 302,872
 vias in R06). The layer adjustments of the layout settings hold back part
 of the capacity for pin access (Metal2 60%, Metal3 50%, Metal4 and Metal5
 15%). The global route leaves no gcell edge short of tracks. Before the
-repair it uses 94 tracks of the held-back capacity on 54 edges, and after
-it 50 tracks on 50 edges, most of them at the west edge beside the lower
+repair it uses 90 tracks of the held-back capacity on 50 edges, and after
+it 48 tracks on 48 edges, most of them at the west edge beside the lower
 main SRAM. Its tightest spot, on the west edge just above the south-west
 corner of the SRAM column, reaches 86% of what detailed routing can fill.
-The usage of the first global route of R09 is shown below.
+The usage of the first global route of R13 is shown below.
 
 .. figure:: layout_congestion.png
    :width: 100%
 
-   Global-route usage against capacity per gcell in R09, before the repair
+   Global-route usage against capacity per gcell in R13, before the repair
 
-Sign-off finds 0 DRC errors and a clean LVS on the GDS of R09. It checks
+Sign-off finds 0 DRC errors and a clean LVS on the GDS of R13. It checks
 the SRAMs as black boxes, and runs neither the kit's extra rules nor the
 density rules.
 
@@ -606,7 +616,7 @@ straps of each net across it in either orientation.
 The limit is a static drop of 3% on each rail, counted from the points
 where the top feeds the block, at the typical corner, which is 36 mV of the
 1.2 V supply. The grid is sized for a local density of 5 W/mm2 (planned),
-more than 100 times the 0.038 W/mm2 average of R09 (58.80 mW over the L).
+more than 100 times the 0.039 W/mm2 average of R13 (59.30 mW over the L).
 Each crossing of a rail with a stripe then feeds 50 um of a rail that
 serves two rows (7.56 um), that is 378 um2 and 1.58 mA. The drop is
 estimated below with the kit's LEF resistances.
@@ -628,29 +638,29 @@ the stripes are wide (more cuts) and close (short rails).
 
 The top joins the stripes from TopMetal2 straps that run east to west over
 the block, 10 um wide, one for each net every 100 um, VDD from y = 50 um
-and VSS from y = 100 um. The sign-off of R09 holds the supply only where
+and VSS from y = 100 um. The sign-off of R13 holds the supply only where
 these straps cross the TopMetal1 stripes of their net, at 304 points on VDD
 and 280 on VSS, so its drop includes that along the stripes between the
-straps. The worst drop is 0.647 mV on VSS (0.054% of the supply), at a
-clock buffer beside the SRAM column, and 0.502 mV on VDD (0.042%), at a
-clock buffer in the main channel near the west edge. R06, fed over every
-TopMetal1 pin, gave 0.575 mV (0.05%). The power behind these drops,
-58.80 mW on the workload at the typical corner (56.10 mW in R06), is split
-below by kind and by group of cells. Glitch power is left out, because the
-activity comes from a simulation without cell delays.
+straps. The worst drop is 0.819 mV on VDD (0.068% of the supply), at the
+port buffer of ``br_div_i[0]`` on the west edge, and 0.435 mV on VSS
+(0.036%), at a clock buffer of the combiner below the SRAM column. R06, fed
+over every TopMetal1 pin, gave 0.575 mV (0.05%). The power behind these
+drops, 59.30 mW on the workload at the typical corner (56.10 mW in R06), is
+split below by kind and by group of cells. Glitch power is left out,
+because the activity comes from a simulation without cell delays.
 
 ==========  =========  ===========  =========
 Kind        Power      Group        Power
 ==========  =========  ===========  =========
-internal    41.3 mW    clock tree   10.3 mW
-switching   17.5 mW    registers    24.9 mW
-leakage     0.01 mW    logic        17.1 mW
+internal    41.6 mW    clock tree   10.6 mW
+switching   17.6 mW    registers    24.9 mW
+leakage     0.01 mW    logic        17.4 mW
 \-                     SRAMs        6.4 mW
-total       58.80 mW   total        58.80 mW
+total       59.30 mW   total        59.30 mW
 ==========  =========  ===========  =========
 
 The 3% limit is shared between the levels, because their drops add. The
-block's 0.647 mV counts from the crossings of the top's straps, and the
+block's 0.819 mV counts from the crossings of the top's straps, and the
 drop in the straps and in the top's supply network above them adds to it,
 so almost all of the 3% is left to the top. The hand-off notes
 give the straps that the top must provide.
@@ -659,14 +669,14 @@ give the straps that the top must provide.
 ======
 
 Every flop is a scan flop. The scan stage swaps each flop for its scan
-twin (sg13g2_sdfrbpq_1 or _2 in the final netlist of R09) after the
+twin (sg13g2_sdfrbpq_1 or _2 in the final netlist of R13) after the
 floorplan and before the power grid, and wires its scan enable. After
 global placement the flops are ordered along a path through horizontal
 bands of five rows, west to east and back, and cut into eight chains from
 ``scan_in[n]`` to ``scan_out[n]``. The chains may differ by at most 10%.
-In the final netlist of R09 the 3,795 flops form chains of 474 and 475.
+In the final netlist of R13 the 3,795 flops form chains of 474 and 475.
 A shift simulation of the final netlist flushes every chain
-(``make scan-flush-final``), which passed on R09.
+(``make scan-flush-final``), which passed on R13.
 A chain never ends on the first stage of a reset synchronizer. ``scan_en``
 reaches the flops through a tree of sg13g2_buf_4 with a fanout of at most
 eight, built along the same path, and repair then resizes its buffers. Its

@@ -3,9 +3,9 @@
 .. Closure at the fixed outline with design rules of its own
 .. ==========================================================================
 
-====================================================
-R08 and R09: closure at the fixed outline
-====================================================
+==========================================================
+R08, R09 and R13: closure at the fixed outline
+==========================================================
 
 1 Runs
 ======
@@ -16,7 +16,8 @@ specification's goal of 1,880,000 um2), and the constraints and flow were
 changed for the review items R20 to R24. Every layout run took about
 2 minutes on 8 threads and each whole sign-off about 15 minutes. R08 is the
 first layout that passed every check but the record, and R09 the second,
-whose figures were recorded.
+whose figures were recorded. R13, the final layout, differs from R09 in
+the placement's repair alone (section 8).
 
 2 Design rules
 ==============
@@ -164,7 +165,62 @@ release run R12, ``signoff run --release`` on the same checkout, gave SIGNOFF PA
    figures: ... power_mw=58.799 period_ns=7.5 setup_slack_ns=0.59801 hold_slack_ns=0.15992
    SIGNOFF PASS combiner_equalizer: 31 passed; not applicable: frozen, levels, faults
 
-8 Not checked
+8 Equivalence of the placed netlist
+===================================
+
+Continuous integration on the checkout of R12 did not finish: the
+equivalence check of the placed netlist ran out of its search without an
+answer (exit 2)::
+
+   diagnosis: registers without partner (no port rests on them):
+     golden _1304_[0], golden _1304_[1], ... and 28 more
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the
+     registers was found
+
+The same check proved the placed netlist of R07 and the synthesized
+netlist in 28 s. Layouts without the antenna diodes, or without the tie
+cells of their own, still failed, and one with the placement stage's
+repair of R07 passed. The setup and slew margins and the bar on delay
+cells had been added to the placement's repair too, where the clocks are
+still ideal, and a placement that repairs to the limits alone is proved in
+26 s. The margins and the bar now apply from the clock tree on, as before.
+Which part of that repair defeated the search was not isolated.
+
+Run R13 is that layout, with everything else as in R09. Its sign-off
+gave SIGNOFF PASS, and its figures were recorded. They are compared with
+R09 below.
+
+==================================  ==============  ==============
+Figure                              R09             R13
+==================================  ==============  ==============
+setup slack, slow                   +0.598 ns       +0.349 ns
+hold slack, fast                    +0.160 ns       +0.165 ns
+clock skew                          0.107 ns        0.103 ns
+port skew, core_clk, func, slow     0.027 ns        0.040 ns
+port skew, axi_clk, func, slow      0.016 ns        0.007 ns
+port skew, sign-off figure          0.066 ns        0.063 ns
+IR drop, worst rail                 0.054%          0.068%
+power on the workload               58.8 mW         59.3 mW
+placed cells                        44,129          44,101
+cell area                           628,771 um2     635,789 um2
+utilization of the core box         54.6%           55.0%
+wire length                         1.697 m         1.724 m
+pins over 1.0 ns of slew            0               0
+DRC, LVS, antennas, routing         clean           clean
+==================================  ==============  ==============
+
+The setup slack fell by 0.25 ns, as the placement no longer repairs
+0.3 ns past each path. It stays twice that of R06 (+0.181 ns). The worst
+path runs from ``s_axi_araddr[2]`` to ``u_axi.s_axi_rdata[8]``, as in
+R09. The worst IR drop of R13 lies at an input buffer of the west edge
+(x = 7.4, y = 891.8 um), on VDD, between two crossings of the top's
+straps, and stays at 0.819 mV against the 36 mV of the limit. The stage
+counts of R13 are in ``runs/stage_counts.rst``; the route stage's first
+global route leaves 90 tracks on 50 gcell edges over the adjusted
+capacity and the incremental route after repair 48 on 48, all with free
+tracks.
+
+9 Not checked
 =============
 
 The kit's density rules did not run, and the block carries no metal fill.

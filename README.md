@@ -14,28 +14,28 @@ handed to the modem top as GDS, LEF, Liberty, netlist, SPEF and SDC.
 ## Targets and results
 
 The table below gives each target of the specification against the
-measured figure and the run that made it (`runs/runs.rst`). Run R09 is the
+measured figure and the run that made it (`runs/runs.rst`). Run R13 is the
 layout of the RTL at commit `dcc1add` at the fixed outline, with the
-constraints and flow of commit `4fc6ce8`, and its whole sign-off gave
+constraints and flow of commit `ed5a2c7`, and its whole sign-off gave
 SIGNOFF PASS with the figures recorded in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 7.5 ns | setup slack +0.598 ns | R09 |
-| Hold, slow and fast corners, 50 ps uncertainty | no violation | +0.160 ns (fast), +0.469 ns (slow) | R09 |
-| Scan shift mode | 25 MHz | setup slack +21.0 ns, hold +0.160 ns | R09 |
-| Throughput at full input rate | at least 66.5 Mbaud | 66.67 Mbaud | R09, bench `workload` |
-| Bit-exact to the model with random valid gaps | every symbol | every symbol | R09, bench `gaps` |
-| Standard cells | about 32,000 planned, 64,000 at most | 37,001 synthesized, 44,129 placed | R09 |
-| Outline | L, 1.6:1 box, notch 40% x 45%; die at most 1,880,000 um2 | die 1,730.40 x 1,084.86 um, 1,877,242 um2, notch from (1,038.24, 597.24) um | R09 |
-| Starting utilization | 52% of the area left by SRAMs and halos | 52.4% at the floorplan, 59.4% as placed without fill | R09, `make flow-check-final` |
-| Scan | 8 chains within 10% | 8 chains of 474 to 475 flops, flushed | R09, `make scan-flush-final` |
-| Branch input and equalized output delay | 3.4 ns and 2.6 ns | met, within the slack above | R09 |
-| Port-register skew | 2% of the period or 300 ps | 0.027 ns (core_clk), 0.016 ns (axi_clk) in func, 0.066 ns in shift | R09 |
-| Transition | 1.0 ns on every net (own design rule) | no pin over, one net within 20% | R09, `runs/stage_counts.rst` |
-| Static IR drop | 3% per rail | 0.054% (0.65 mV), fed only at the top's TopMetal2 strap crossings | R09 |
-| Power on the workload, typical corner | none | 58.8 mW | R09 |
-| DRC, LVS, antennas, routing | clean | clean; DRC also clean with the kit's extra rules | R09, `make drc-full` |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 7.5 ns | setup slack +0.349 ns | R13 |
+| Hold, slow and fast corners, 50 ps uncertainty | no violation | +0.165 ns (fast), +0.453 ns (slow) | R13 |
+| Scan shift mode | 25 MHz | setup slack +21.4 ns, hold +0.165 ns | R13 |
+| Throughput at full input rate | at least 66.5 Mbaud | 66.67 Mbaud | R13, bench `workload` |
+| Bit-exact to the model with random valid gaps | every symbol | every symbol | R13, bench `gaps` |
+| Standard cells | about 32,000 planned, 64,000 at most | 37,001 synthesized, 44,101 placed | R13 |
+| Outline | L, 1.6:1 box, notch 40% x 45%; die at most 1,880,000 um2 | die 1,730.40 x 1,084.86 um, 1,877,242 um2, notch from (1,038.24, 597.24) um | R13 |
+| Starting utilization | 52% of the area left by SRAMs and halos | 52.4% at the floorplan, 60.0% as placed without fill | R13, `make flow-check-final` |
+| Scan | 8 chains within 10% | 8 chains of 474 to 475 flops, flushed | R13, `make scan-flush-final` |
+| Branch input and equalized output delay | 3.4 ns and 2.6 ns | met, within the slack above | R13 |
+| Port-register skew | 2% of the period or 300 ps | 0.040 ns (core_clk), 0.007 ns (axi_clk) in func, 0.063 ns in shift | R13 |
+| Transition | 1.0 ns on every net (own design rule) | no pin over, one net within 20% | R13, `runs/stage_counts.rst` |
+| Static IR drop | 3% per rail | 0.068% (0.82 mV), fed only at the top's TopMetal2 strap crossings | R13 |
+| Power on the workload, typical corner | none | 59.3 mW | R13 |
+| DRC, LVS, antennas, routing | clean | clean; DRC also clean with the kit's extra rules | R13, `make drc-full` |
 
 Pictures of the placement by unit with the worst setup path, and of the
 global-route congestion, are in `doc/layout_units.png` and
@@ -50,7 +50,7 @@ modes with a transition limit of 1.0 ns, the flow from RTL to GDS at the
 fixed outline, the hand-off views with the LEF and Liberty committed in
 `views/`, the hand-off notes (`doc/handoff.rst`) with a check of the views
 from a minimal top (`make handoff-check`), the broadcast table
-(`doc/broadcast_table.rst`), the whole sign-off (SIGNOFF PASS, R09) and
+(`doc/broadcast_table.rst`), the whole sign-off (SIGNOFF PASS, R13) and
 release 1.0 (SIGNOFF PASS with `--release`, R12).
 The review items of `doc/design_review.rst`, R1 to R24, each have their
 test or run.
@@ -58,8 +58,8 @@ test or run.
 RTL freeze: the RTL is frozen at `dcc1add` and did not change for the
 closure.
 
-The full DRC deck with the kit's extra rules ran once, on R09, and found
-nothing.
+The full DRC deck with the kit's extra rules ran on R09 and on the final
+layout R13, and found nothing.
 
 Open: the hand-off views have been read by the minimal top of
 `make handoff-check` only, not by the modem top. Three mutants survive
