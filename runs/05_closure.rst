@@ -220,6 +220,22 @@ global route leaves 90 tracks on 50 gcell edges over the adjusted
 capacity and the incremental route after repair 48 on 48, all with free
 tracks.
 
+Run R14 repeated ``make signoff`` from a clean checkout of ``c491f7c``,
+which holds the figures of R13, in 13 min 32 s, and gave SIGNOFF PASS with
+the recorded figures (record 16 of 16, rebuilt 3 of 3). Its GDS has the
+bytes of the GDS of R13. The release run R15, ``signoff run --release`` on
+the same checkout, gave SIGNOFF PASS (31 checks, nothing open) with the
+bars of a release, which leave out the kit's extra DRC rules for a block
+of over 10,000 cells::
+
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... power_mw=59.299 period_ns=7.5 setup_slack_ns=0.34923 hold_slack_ns=0.16478
+   SIGNOFF PASS combiner_equalizer: 31 passed; not applicable: frozen, levels, faults
+
+The kit's full deck, extra rules included, ran on R13 with ``make
+drc-full`` too. It took 28 min 36 s and found no marker of its 862 rules.
+
 9 Not checked
 =============
 

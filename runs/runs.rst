@@ -150,6 +150,36 @@ decided something.
      - 0
      - as R09
      - ``05_closure.rst``
+   * - R13
+     - dcc1add layout at the fixed outline, ed5a2c7 flow
+     - sign-off, SIGNOFF PASS with ``--record``
+     - +0.349
+     - 0.00
+     - +0.165, fast corner
+     - 48, free tracks on every edge
+     - 0
+     - 635,789 um2 of cells, 55.0 % of the core
+     - ``05_closure.rst``
+   * - R14
+     - c491f7c, clean checkout
+     - ``make signoff``, SIGNOFF PASS
+     - +0.349
+     - 0.00
+     - +0.165, fast corner
+     - 48, free tracks on every edge
+     - 0
+     - as R13
+     - ``05_closure.rst``
+   * - R15
+     - c491f7c, clean checkout
+     - ``signoff run --release``, SIGNOFF PASS
+     - +0.349
+     - 0.00
+     - +0.165, fast corner
+     - 48, free tracks on every edge
+     - 0
+     - as R13
+     - ``05_closure.rst``
 
 WNS of a synthesis is its own estimate of the layout, not a timing report.
 Overflow at placement comes from a trial global route. Hold before the

@@ -51,7 +51,7 @@ fixed outline, the hand-off views with the LEF and Liberty committed in
 `views/`, the hand-off notes (`doc/handoff.rst`) with a check of the views
 from a minimal top (`make handoff-check`), the broadcast table
 (`doc/broadcast_table.rst`), the whole sign-off (SIGNOFF PASS, R13) and
-release 1.0 (SIGNOFF PASS with `--release`, R12).
+release 1.0 (`--release`, R15).
 The review items of `doc/design_review.rst`, R1 to R24, each have their
 test or run.
 
@@ -69,17 +69,17 @@ are not resolved for the top.
 
 ## Release 1.0
 
-Version 1.0 is the layout of R09, rebuilt and signed off from a clean
-checkout of commit `b6eaa72`. Later commits change documents only. The
+Version 1.0 is the layout of R13, rebuilt and signed off from a clean
+checkout of commit `c491f7c`. Later commits change documents only. The
 release is summarized below.
 
 | Item | Value |
 |---|---|
 | Version | 1.0, tag `v1.0` |
-| Commit of the figures | `b6eaa72` (RTL frozen at `dcc1add`) |
-| Release run | R12, `signoff run signoff/combiner_equalizer.toml --release` on a clean checkout of `b6eaa72`: SIGNOFF PASS |
-| Clean rebuild | R11, `make signoff` on the same checkout: SIGNOFF PASS, recorded figures repeated, project checks passed |
-| Full DRC deck | `make drc-full` on R09: no marker of 862 rules |
+| Commit of the figures | `c491f7c` (RTL frozen at `dcc1add`) |
+| Release run | R15, `signoff run signoff/combiner_equalizer.toml --release` on a clean checkout of `c491f7c`: SIGNOFF PASS |
+| Clean rebuild | R14, `make signoff` on the same checkout in 13 min 32 s: SIGNOFF PASS, recorded figures repeated, project checks passed |
+| Full DRC deck | `make drc-full` on R13: no marker of 862 rules, in 28 min 36 s |
 | Rebuild command | `make signoff` |
 
 The views of the release and their SHA-256 sums are listed below. The
@@ -88,14 +88,14 @@ streamed with zero time stamps, so a rebuild gives the same bytes.
 
 | View | File in `build/views/` | SHA-256 |
 |---|---|---|
-| GDS | `combiner_equalizer.gds` | `aed6ec28543a386501e905c7a143b441b8322a91a72eb4b8a36c34ac6cb60325` |
-| LEF | `combiner_equalizer.lef` | `6cc00cf34f0be912833130c0ffdb17325a8b112ebf06d42dbb96fe00240ae9a0` |
-| Liberty, slow | `combiner_equalizer_slow.lib` | `b89d2cd812249a130b7f9546b6bcc4886e9bbeab5fe09cc2ee40e9c8cbb4e7e6` |
-| Liberty, fast | `combiner_equalizer_fast.lib` | `fe9e603873d8293f5c2660270c0904e535424e35ad16f5332685216e227a87c7` |
-| Netlist | `combiner_equalizer.v` | `9628e69bcd53ca0c0e37e8edbec433926f4e9886a404b71d554a3837d07b190f` |
-| SPEF | `combiner_equalizer.spef` | `4839c8dd900997fda8bf955b93a8fb6dcda86ab784860fbe4bda2b120bfd4ff5` |
-| SDC for the top, slow | `combiner_equalizer_slow.sdc` | `c00233312655bc34fd9ee8c8d38f8efa1cab989f263403595fa3e9f73abd9cc9` |
-| SDC for the top, fast | `combiner_equalizer_fast.sdc` | `e6ea6e0e2067811c6e16dc45d87efb9930159135a7247b3a80b8200ad1656e28` |
+| GDS | `combiner_equalizer.gds` | `06f304aef04a1af1a996577e9add9a92eeee5df7fa31d39f139c18f49f2dd8f9` |
+| LEF | `combiner_equalizer.lef` | `71115d64622040788fff6d3383d73349984b2f8e512297c16f7f2fd2b0436c38` |
+| Liberty, slow | `combiner_equalizer_slow.lib` | `1e0d2707f60af22afcbc9842b4a42f702bb14d6e692deed1e9eddf382a2b7735` |
+| Liberty, fast | `combiner_equalizer_fast.lib` | `21b313a9336e489d38c8a9f26d596f9a3c1591c5765b8495e41306a460f594e3` |
+| Netlist | `combiner_equalizer.v` | `53851d6edcf7b71a2dc6f8b7a06f252d36c76eebc3d39635cff5dc1776254f42` |
+| SPEF | `combiner_equalizer.spef` | `e40a93c2c0e6b9935cad6f6e9abc7d4ce8c96003a4189606e473ab37e66b29a6` |
+| SDC for the top, slow | `combiner_equalizer_slow.sdc` | `c6b0621a2fc5488292e08e100fddc1645758cf4a8e1ea941fe877eaab097932c` |
+| SDC for the top, fast | `combiner_equalizer_fast.sdc` | `a4dac4ea5fea7a450fb061b79057554994d4fca7e46a15a6896a42ac37a536d0` |
 
 Closed and open items at the release are those of the status above.
 
