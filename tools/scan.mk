@@ -5,8 +5,9 @@
 
 .PHONY: scan-flush scan-flush-bad four-state four-state-bad
 
-SCAN_DIR     ?= $(BUILD)/scan
-SCAN_NETLIST ?= $(BUILD)/flow/placed.v
+SCAN_DIR       ?= $(BUILD)/scan
+SCAN_NETLIST   ?= $(BUILD)/flow/placed.v
+SCAN_BENCH_DIR ?= tb
 
 SCAN_CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                     $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
@@ -50,7 +51,7 @@ SCAN_CHAINS := $(SCAN_DIR)/flush/chains.f
 scan-flush: $(SCAN_NETLIST)
 	@mkdir -p $(SCAN_DIR)/flush
 	$(PYTHON) scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN_CHAINS)
-	$(call scan_run,$(SCAN_DIR)/flush,scan_flush_tb,$(SCAN_CELL_MODELS) $(SCAN_SRAM_MODELS) $(SCAN_NETLIST) tb/scan_flush_tb.sv -f $(SCAN_CHAINS),SCAN PASS)
+	$(call scan_run,$(SCAN_DIR)/flush,scan_flush_tb,$(SCAN_CELL_MODELS) $(SCAN_SRAM_MODELS) $(SCAN_NETLIST) $(SCAN_BENCH_DIR)/scan_flush_tb.sv -f $(SCAN_CHAINS),SCAN PASS)
 
 # One scan input in the middle of chain 3 is rewired to skip a flop. The
 # tracer must refuse the copy, and the flush must fail on it with the
@@ -65,14 +66,14 @@ scan-flush-bad: $(SCAN_NETLIST)
 		exit 1; \
 	fi
 	@echo "scan-flush-bad: the tracer refused the broken netlist"
-	$(call scan_run,$(SCAN_DIR)/flush_bad,scan_flush_tb,$(SCAN_CELL_MODELS) $(SCAN_SRAM_MODELS) $(SCAN_BROKEN) tb/scan_flush_tb.sv -f $(SCAN_DIR)/flush_bad/chains.f,SCAN FAIL)
+	$(call scan_run,$(SCAN_DIR)/flush_bad,scan_flush_tb,$(SCAN_CELL_MODELS) $(SCAN_SRAM_MODELS) $(SCAN_BROKEN) $(SCAN_BENCH_DIR)/scan_flush_tb.sv -f $(SCAN_DIR)/flush_bad/chains.f,SCAN FAIL)
 
 # --------------------------------------------------------------------------
 # Four-state run on the RTL
 # --------------------------------------------------------------------------
 
 four-state:
-	$(call scan_run,$(SCAN_DIR)/four_state,four_state_tb,$(SCAN_CELL_MODELS) $(SCAN_SRAM_MODELS) $(RTL_FILES) tb/four_state_tb.sv,FOUR-STATE PASS)
+	$(call scan_run,$(SCAN_DIR)/four_state,four_state_tb,$(SCAN_CELL_MODELS) $(SCAN_SRAM_MODELS) $(RTL_FILES) $(SCAN_BENCH_DIR)/four_state_tb.sv,FOUR-STATE PASS)
 
 # The copy of the AXI slave loses the reset of rvalid. The copy must differ
 # from the original, or the edit found nothing to remove.
@@ -85,4 +86,4 @@ four-state-bad:
 		echo "four-state-bad: no reset of s_axi_rvalid found in rtl/axi_regs.sv"; \
 		exit 1; \
 	fi
-	$(call scan_run,$(SCAN_DIR)/four_state_bad,four_state_tb,$(SCAN_CELL_MODELS) $(SCAN_SRAM_MODELS) $(patsubst rtl/axi_regs.sv,$(FOUR_STATE_BROKEN),$(RTL_FILES)) tb/four_state_tb.sv,FOUR-STATE FAIL)
+	$(call scan_run,$(SCAN_DIR)/four_state_bad,four_state_tb,$(SCAN_CELL_MODELS) $(SCAN_SRAM_MODELS) $(patsubst rtl/axi_regs.sv,$(FOUR_STATE_BROKEN),$(RTL_FILES)) $(SCAN_BENCH_DIR)/four_state_tb.sv,FOUR-STATE FAIL)
