@@ -152,3 +152,64 @@ The findings are listed below in the order they were raised.
      - low
      - The full deck runs once on the closed layout (``make drc-full``).
      - ``make drc-full`` on R09, no marker of 862 rules, in ``runs/05_closure.rst``
+
+3 Release 1.1
+=============
+
+A reading of the released specification and model against the customer
+requirements found three defects, E1 to E3, on which the model and the RTL
+agreed, so the bit-exact bench passed on them. They are fixed in release
+1.1, a functional ECO on the routed layout of release 1.0. The plan of the
+fix was reviewed in the same way, which gave ER1 to ER5. The table below
+lists both, with the test or run of release 1.1 that covers each. Every
+test named fails on the 1.0 model or RTL (``runs/06_release_1_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A move of 1/256 sample across a whole sample (DELAY_DIV 10, FRAC 255 to DELAY_DIV 11, FRAC 0 in one commit) gives one output 1,764 LSB off on a tone of 0.2 cycle/sample and amplitude 1,500 with MAIN_GAIN 0, and the reverse move gives two. The interpolator read its older points with the old bulk delay.
+     - medium
+     - All four points are taken with the delay in force for the sample. A rise of one holds the points for one step, which takes a fourth history register. A fall reads two new points (ER1).
+     - bench ``delays``, second segment: every output across a one-step change held to a bound derived from the interpolation error (``doc/verification.rst`` section 7) against an ideal delayed two-tone input, at delays 0, 1, 255, 256, 510 and 511, both directions, with gaps; ``core_reset_fill`` for a jump
+   * - E2
+     - After an AXI reset alone the control registers read their reset values while the core runs the committed settings, so the next commit of one setting applies every reset value at once.
+     - medium
+     - During an AXI reset the control registers are loaded from the committed settings.
+     - bench ``axi_reset_settings``: commit, AXI reset alone, every control register read, one setting committed and the others unchanged in the datapath
+   * - E3
+     - Steering switched off at a window end whose trial measured worse (D/S 0.3012 against 0.2731, PHASE_STEP 128) keeps the worse weight for good.
+     - medium
+     - With steering off, a pending trial is still kept or reverted by rules 3 and 4, and no move follows.
+     - bench ``steer_off``, second segment, which replays the case and reads WEIGHT
+   * - ER1
+     - Reading one sample ahead cannot serve a fall of one. The read address jumps by two, x[n - Dd] is never read, and a second fall (FRAC walked down, or two commits in a row) fails for good.
+     - high
+     - Each diversity ring is split on address bit 0 across its two SRAMs, and every step reads x[n - Dd] and x[n - Dd - 1], one from each. The older read is off at Dd = 511, where it would meet the word being written and where no fall can start.
+     - bench ``delays``: FRAC walked down across a whole sample one commit per sample, and two whole-sample falls in a row at 255 and 511
+   * - ER2
+     - With a read-ahead, delay 1 reads the word being written in the same step, so every output at Dd = 1 is wrong, and delay 0 would need a sample not yet accepted.
+     - high
+     - No read-ahead. Delay 0 keeps its bypass.
+     - bench ``delays``: Dd = 0 and Dd = 1 held in traffic with gaps
+   * - ER3
+     - An overlap of both resets that begins at edge R + 1 clears the committed settings while the core keeps the old ones. With the fix of E2 the control registers then copy the cleared values, and E2's failure returns.
+     - medium
+     - The core loads the committed settings one edge longer, to R + 2, so each clear of the committed settings (at most at R + 1) is taken by the core too. Clearing only up to edge R, which would keep the settings, needs the first stage of the core's reset synchronizer in the AXI domain, a crossing the sign-off does not allow.
+     - bench ``axi_reset_settings``: overlap from R + 1, with the control registers read and the datapath checked against the reset values, then one setting committed
+   * - ER4
+     - New and spare flip-flops break full scan. An unstitched scan flop stops the chain tracer, and flops stitched by location pile onto one chain beyond 10% (up to 46 more on a chain of 474).
+     - medium
+     - Every new flop, the spares' included, is clocked from a nearby leaf and stitched so that the eight chains stay within 10% of each other.
+     - scan flush on the ECO's final netlist; chain lengths in ``runs/06_release_1_1.rst``
+   * - ER5
+     - The sign-off's frozen layers are compared whole. The grid shares Metal2 to Metal5 with signal wiring that the ECO reroutes, so freezing them fails a correct ECO, and TopMetal1 alone misses the via stacks.
+     - medium
+     - TopMetal1 and TopVia1 are frozen by layer and the SRAMs by placement. A script of the project compares the supply nets' shapes on Metal1 to Metal5 between the two releases.
+     - the ECO's sign-off with its frozen table; ``make supply-shapes-check``, seen to fail on a moved strap (``make supply-shapes-check-bad``)

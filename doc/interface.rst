@@ -108,16 +108,58 @@ DELAY_MAIN (Dm) and DELAY_DIV (Dd):
 where m and d are the accepted main and diversity samples, and a sample
 with a negative index is 0. Dm(n) and Dd(n) are the settings in force for
 sample n (section 9). Because a setting travels with its sample, a change of
-delay takes effect at one sample: the output then jumps to the sample that
-the new delay points at. Samples accepted since the last core reset are
-available up to 511 back, and older positions read as 0.
+delay takes effect at one sample. The main branch then jumps to the sample
+that the new delay points at. In the diversity branch the older points of
+the interpolator follow the new delay as well (section 4.2). Samples
+accepted since the last core reset are available up to 511 back, and older
+positions read as 0.
 
 4.2 Fractional delay
 --------------------
 
 The diversity branch passes a cubic Lagrange (Farrow) interpolator with
-fractional delay F/256, F = FRAC (0 to 255). For each of the I and Q parts,
-with p0 = vd[n], p1 = vd[n-1], p2 = vd[n-2], p3 = vd[n-3]:
+fractional delay F/256, F = FRAC (0 to 255). Its four points for sample n
+are taken with one bulk delay, the one in force for sample n:
+
+    p_i[n] = d[n - Dd(n) - i],    i = 0 .. 3
+
+The delay line reads two words for each sample, d[n - Dd] and
+d[n - Dd - 1] with Dd = Dd(n), and the other points are carried over from
+the points of sample n - 1. With the change of delay
+Delta = Dd(n) - Dd(n-1), the points are formed as the table below gives.
+
+=============================  ==================================================
+Change                         Points of sample n
+=============================  ==================================================
+Delta = 0                      p0 = d[n - Dd], p1 = p0[n-1], p2 = p1[n-1],
+                               p3 = p2[n-1]
+Delta = +1                     p_i[n] = p_i[n-1] for i = 0 .. 3
+any other Delta                p0 = d[n - Dd], p1 = d[n - Dd - 1],
+                               p2 = p0[n-1], p3 = p1[n-1]
+=============================  ==================================================
+
+A fall of one sample, or a change of two or more, takes two new points in
+one step. After a core reset the points of the sample before sample 0 are
+all 0. At Dd = 511 the read of d[n - Dd - 1] lies 512 back, so it is left
+off and gives 0 (section 4.1). A rise of one to 511 keeps p1 of the sample
+before and does not use that read, and no fall can end at 511, so only a
+jump to 511 takes the 0 as p1.
+
+For a change of -1, 0 or +1 the rule gives p_i[n] = d[n - Dd(n) - i]
+exactly, as long as the sample before had exact points. A change of two or
+more samples is a jump in time. The first sample with the new delay (n)
+takes p2 and p3 from the old alignment, and sample n + 1 takes p3 from it.
+The outputs da[n] and da[n + 1], and with them the combined samples c[n]
+and c[n + 1], are disturbed, and from sample n + 2 on the points are exact
+again. A jump that lands on Dd = 511 disturbs da[n + 2] as well, and the
+points are exact from sample n + 3 on. With the older read off, p1 of
+sample n is 0 in place of d[n - 512], and it reaches p3 at sample n + 2.
+These counts hold while the delay stays at its new value. Release 1.0 read
+the older points with the delays in force for their own samples
+(p_i[n] = vd[n - i]), so a change of a single sample also disturbed up to
+three outputs.
+
+The interpolator gives, for each of the I and Q parts:
 
 ==========================================  ========
 Step                                        Width
@@ -219,12 +261,18 @@ lowers the combined power is not taken for progress.
 The steering controller holds A and P, the saved pair As and Ps, the
 reference Dr and Sr, the flag have_ref and the move index mv (0: phase up,
 1: phase down, 2: amplitude up, 3: amplitude down). After a core reset
-have_ref = 0 and mv = 0.
+have_ref = 0 and mv = 0. have_ref is 1 exactly when a move was made at the
+last window end, that is while a trial is pending.
 
 At the end of each window (the step of its last sample) the controller takes
 STEER_EN, PHASE_STEP and AMP_STEP as in force for that last sample, and:
 
-1. If STEER_EN is 0: have_ref = 0, and the weight stays.
+1. If STEER_EN is 0 and have_ref is 1, the window measured a trial. It is
+   kept if D x Sr < Dr x S (mv stays), and otherwise reverted
+   (A = As, P = Ps, mv = (mv + 1) mod 4), as in rules 3 and 4. Then
+   have_ref = 0, and no move is made. If STEER_EN is 0 and have_ref is 0,
+   nothing changes. Release 1.0 kept a pending trial in either case, so a
+   worse trial weight stayed in use while steering was off.
 2. Else, if have_ref is 0, the window measured the weight in force:
    Dr = D, Sr = S, have_ref = 1, then move.
 3. Else the window measured a trial. If D x Sr < Dr x S, the trial is kept:
@@ -345,15 +393,19 @@ rst_n           From edge F + 1 until edge R + 1 the core is in reset. The
                 it is sample 0. The control registers and the committed
                 settings keep their values, and the settings in force are
                 loaded from the committed settings while the core is in
-                reset (section 9). Status reads and COMMIT
-                writes that reach the slave while the core is in reset
-                answer SLVERR. Other AXI traffic goes on.
-s_axi_aresetn   The AXI slave and the control registers return to their
-                reset values, and no AXI handshake completes while the AXI
-                domain is in reset (every READY and VALID output is low).
-                The committed settings and the settings in force stay
-                until the next commit, or a reset of both domains at once
-                (below). The datapath goes on.
+                reset and at the edge after it (section 9). Status reads and
+                COMMIT writes that reach the slave while the core is in
+                reset answer SLVERR. Other AXI traffic goes on.
+s_axi_aresetn   The AXI slave returns to its reset state, and no AXI
+                handshake completes while the AXI domain is in reset (every
+                READY and VALID output is low). The control registers are
+                loaded from the committed settings at every edge at which
+                the AXI domain is in reset, so they read back what was last
+                committed. The committed settings and the settings in force
+                stay until the next commit, or a reset of both domains at
+                once (below). The datapath goes on. Release 1.0 returned
+                the control registers to their reset values, so the next
+                commit applied every reset value at once.
 ==============  ===========================================================
 
 Let Fa be the first rising edge of ``s_axi_aclk`` at which
@@ -363,8 +415,9 @@ high again. The AXI domain is in reset at edges Fa + 2 to Ra + 1 of
 can reach the slave at edge Ra + 3. A
 master must hold its VALID outputs low while ``s_axi_aresetn`` is low, as
 AXI requires. An access that reaches the slave at edge Fa + 1 gets no
-response, and a control write there is undone by the reset. A COMMIT there
-commits as usual and only its response is lost.
+response, and a control write there is undone, since the reset reloads the
+control registers from the committed settings. A COMMIT there commits as
+usual and only its response is lost.
 
 For the AXI slave, an access *reaches the slave* at the rising edge of
 ``s_axi_aclk`` at which its address handshake completes, and for a write
@@ -373,11 +426,19 @@ reset at that edge if it is one of the edges F + 2 to R + 1 of ``clk``.
 
 At an edge of ``s_axi_aclk`` at which the AXI domain is in reset and the
 core is taken to be in reset, both at once, the committed settings (section
-9) return to the control registers' reset values. The committed settings
-have no other reset, so at power-up both resets must be held low together,
-with both clocks running, for at least four cycles of ``s_axi_aclk``. The
-block then starts on the reset values. A reset of one domain alone never
-changes a setting.
+9) and the control registers return to the reset values of the control
+registers. As in release 1.0, such an edge is one of the edges F + 2 to
+R + 1 of ``clk``. The core loads the committed settings one edge longer, at
+edges F + 2 to R + 2 (section 9), so it takes every such clear, one at edge
+R + 1 included. The clear cannot end at edge R instead, since the AXI
+domain would then need the first stage of the core reset synchronizer, a
+crossing without synchronization, or a third stage that would delay the
+release of the whole core.
+
+The committed settings have no other reset, so at power-up both resets must
+be held low together, with both clocks running, for at least four cycles of
+``s_axi_aclk``. The block then starts on the reset values. A reset of one
+domain alone never changes a setting.
 
 9 Commit and settings in force
 ==============================
@@ -397,10 +458,16 @@ sees a mix of old and new settings. REINIT = 1 in the COMMIT data also
 reinitializes the taps at the first symbol whose first sample uses the new
 settings.
 
-While the core is in reset (edges F + 2 to R + 1) the settings in force
-are loaded from the committed settings at every edge, so after a core reset
-the block uses the committed settings as they stand after edge R. REINIT
-has no meaning there, since a core reset reinitializes the taps anyway.
+While the core is in reset and at the edge after it (edges F + 2 to
+R + 2) the settings in force are loaded from the committed settings at every
+edge. After a core reset the block therefore uses the committed settings as
+they stand after edge R + 1. No commit is accepted at edge R + 1, so the
+load at edge R + 2 differs from the one before only when the two resets
+first overlap at edge R + 1. That overlap clears the committed settings
+(section 8), and the load at edge R + 2 takes the clear. Release 1.0 loaded
+up to edge R + 1 only, so such an overlap cleared the committed settings
+while the core kept the old ones. REINIT has no meaning there, since a
+core reset reinitializes the taps anyway.
 
 The outcome where two requests meet:
 
@@ -418,16 +485,21 @@ Commit with A + 4 at F + 1 or later         OKAY. The committed settings hold it
                                             has no further effect.
 Control write while the core is in reset    OKAY. The value is used from the next commit.
 Commit during an AXI reset                  Not possible: no handshake completes.
+Commit after an AXI reset                   The reset reloads the control registers from
+                                            the committed settings, so a commit after a
+                                            write to one of them changes only that
+                                            setting.
 AXI reset, then core reset                  The core reloads the committed settings, which
                                             the AXI reset kept, so the settings in force
                                             before both resets stay.
-Both resets at once                         The committed settings return to the reset
-                                            values (section 8). The core takes them if
-                                            the first edge of the overlap is R or
-                                            earlier. An overlap that begins at R + 1
-                                            leaves the settings in force unchanged, and a
-                                            later core reset loads the reset values
-                                            unless a commit comes first.
+Both resets, overlapping from edge R or     The committed settings and the control
+earlier                                     registers return to the reset values
+                                            (section 8), and the core loads them while
+                                            it is in reset.
+Both resets, overlapping from edge R + 1    The committed settings, the control
+                                            registers and the settings in force all
+                                            return to the reset values. The core takes
+                                            them at edge R + 2.
 Read and write of one register at the       The read returns the value before the write.
 same edge
 Read of a status register while it is       The read returns the value before or after the

@@ -17,7 +17,9 @@ reference model (``model/combiner_equalizer_model.py``). The bench compares
 every symbol bit for bit, every AXI response and read value that the
 specification fixes, the commit sample computed from its own valid pattern,
 and one response per access, or none for a write that reaches the slave
-at AXI edge Fa + 1 of an AXI reset. The sign-off command runs the bench in
+at AXI edge Fa + 1 of an AXI reset. Where a case gives an ideal value with
+a symbol, the bench also checks that the symbol lies within a bound of it
+(section 7). The sign-off command runs the bench in
 Verilator on the RTL and on both netlists, measures coverage and draws
 mutants. ``make sim-bench CASE=name`` runs a case in the four-state
 simulator.
@@ -37,14 +39,17 @@ gaps                random valid gaps, commits in traffic, three window ends;
                     bit-exact, and one ``eq_valid`` pulse per model symbol
 qam                 each QAM order selected by commits in traffic
 delays              delays 0, 1 and 511, commits 0 to 1, 1 to 0, 511 to 0, FRAC 0
-                    to 255 and back, 10 + 255/256 to 11 + 0/256 in one commit
+                    to 255 and back, 10 + 255/256 to 11 + 0/256 in one commit,
+                    then a tone through steps of the diversity delay, each
+                    output checked against the ideal delayed tone (section 7)
 steering            moves while the equalizer adapts, each move reverted and
                     the restored weight measured again, amplitude at its limit,
                     a step-size commit after a window end, and a weaker weight
                     that lowers raw dispersion but not D/S
 steer_off           equal D/S not kept, an odd amplitude kept when steering is
                     switched off, a new reference when it is switched on, a revert
-                    to A = 1,279 after a kept trial
+                    to A = 1,279 after a kept trial, a pending phase trial
+                    reverted when steering is switched off
 steer_fade          a change of channel between windows, then a keep that would
                     lose against the stale reference, a silent first window after
                     a core reset, a revert to P = 767 after a kept trial
@@ -57,12 +62,15 @@ core_reset_fill     never-written delay-line entries read as zero after a core
                     commits and status reads in reset, a commit overtaken by the
                     reset
 axi_reset_settings  the reset values from power-up to the first commit, AXI reset
-                    alone in traffic, first access after it, then a core reset
-                    that keeps the committed settings, a core reset between a
-                    write and its commit, an AXI reset then a core reset, both
-                    resets at once, a commit overtaken by a core reset, a COMMIT
-                    at AXI edge Fa + 1 without a response, an overlap of both
-                    resets from R + 1, a core reset alone after it
+                    alone in traffic, first access after it, control registers
+                    read back and a commit of one setting after it, then a core
+                    reset that keeps the committed settings, a core reset
+                    between a write and its commit, an AXI reset then a core
+                    reset, both resets at once, a commit overtaken by a core
+                    reset, a COMMIT at AXI edge Fa + 1 without a response, an
+                    overlap of both resets from R + 1 that clears the settings,
+                    with the control registers read and a commit of one setting
+                    after it, then a core reset alone
 axi                 ready held high and toggled, both write orders, back-to-back
                     commits, read and write of one register at one edge, SLVERR
                     cases, strobes
@@ -160,16 +168,23 @@ COMMIT at AXI edge Fa + 1  A COMMIT reaches the slave at edge Fa + 1 of an AXI
                            DELAY_DIV = 11 must apply from sample 305 of segment
                            5, and the next release must load it.
 overlap from R + 1         The core is released at an odd edge R, and the AXI
-                           domain is in reset from R + 1. Segment 6 must keep
-                           the settings in force before the reset, and the
-                           core reset alone before segment 7 must load the
-                           reset values.
+                           domain is in reset from R + 1. Both domains are in
+                           reset at R + 1, which clears the committed settings
+                           and the control registers, and the core loads the
+                           reset values at R + 2. Segment 6 must run on the
+                           reset values, every control register must read
+                           them, and a commit of MAIN_GAIN alone must leave the
+                           other settings at their reset values. Release 1.0
+                           loads the settings only up to R + 1, so its core
+                           keeps the settings of segment 5.
 =========================  ====================================================
 
 Each check was seen to fail on a bad input, a copy of the case generator
 that expects a wrong outcome. The copies were run with their own assertions
-off, by ``make sim-bench`` on the RTL. The first message of each check is
-given in the table below.
+off, by ``make sim-bench`` on the RTL of release 1.0. The copy that keeps
+the settings over the overlap from R + 1 was run in Verilator on the RTL of
+release 1.1, where the core takes the clear. The first message of each check
+is given in the table below.
 
 ==========================  =============  ==========================================
 Copy of the generator       Check          First message
@@ -188,17 +203,17 @@ COMMIT started at Fa + 2    arrival edge   op 60: write not at the slave by AXI 
                                            Fa + 1 of the AXI reset at cycle 4440
 power-up on the control     symbols        symbol 1 of segment 0: expected
 registers                                  (507, -196), got (642, -268)
-overlap from R + 1 cleared  symbols        symbol 1 of segment 6: expected
-before the release                         (101, -254), got (26, -55)
-overlap taken to end at R   symbols        symbol 1 of segment 7: expected
-                                           (63, -151), got (125, 338)
+overlap from R + 1 kept as  control reads  op 70: read of 0x00c gave 0x00000000,
+an AXI reset alone                         expected 0x0000000b
+overlap from R + 1 kept as  symbols        symbol 1 of segment 6: expected (26, -55),
+an AXI reset alone                         got (101, -254)
 ==========================  =============  ==========================================
 
 The generator also stops on an assertion when the case no longer shows
 these corners. A setup that commits before the first sample stops it at the
-power-up check. A COMMIT at Fa + 1 that leaves DELAY_DIV at 12, or an AXI
-reset two edges earlier, which makes the overlap begin at R - 1, stops it at
-the check of the settings that each release loads.
+power-up check. A COMMIT at Fa + 1 that leaves DELAY_DIV at 12, or an overlap
+from R + 1 kept as an AXI reset alone, stops it at the check of the settings
+that each release loads.
 
 6 Known survivors
 =================
@@ -233,3 +248,176 @@ held at 0 on a revert               value that the saved amplitude holds
                                     ``steer_off`` (A = 1,279) and
                                     ``steer_fade`` (P = 767).
 ==================================  ==========================================
+
+7 Interpolation bound
+=====================
+
+The second segment of ``delays`` checks the diversity alignment against the
+requirement rather than against the model. The diversity input carries two
+tones well inside the band, rounded to integers at t = n::
+
+    x(t) = 1500 exp(j (2 pi 0.2 t + 0.3)) + 200 exp(j (-2 pi 0.07 t + 1.1))
+
+MAIN_GAIN is 0, steering is off and LMS_SHIFT = 0 keeps the initial taps.
+The weight 1,024 + j0 and the unit centre tap then pass the interpolator
+output of every even sample to the port with a gain of 1 and no rounding.
+The case generator computes the ideal value of symbol k from the tone alone,
+as x(2k - Dd - 1 - F/256) with Dd and F in force for sample 2k, and writes it
+with the bound into the case. The bench checks each part of the symbol
+against it, in addition to the bit-exact compare.
+
+The bound on each part is the sum of the terms in the table below, with
+mu = F/256, A and w the amplitude and angular frequency of each tone, and
+L_i the Lagrange weights of the four points.
+
+=================  ===================================================  =====
+Term               Bound                                                LSB
+=================  ===================================================  =====
+Lagrange error     sum of A w^4, over 4!, times                         87.84
+                   (1 + mu) mu (1 - mu) (2 - mu), which peaks at 9/16
+                   for mu = 1/2
+Input rounding     0.5 times the sum of abs(L_i), 1 + mu (1 - mu)       0.63
+                   at most 5/4
+Horner roundings   three roundings of 0.5 through mu^2, mu and 1,       0.25
+                   over 6
+Scale              abs(10,923 / 2^16 - 1/6) times 6 x 2,048             0.06
+Output rounding    rnd(x, 16)                                           0.50
+Total                                                                   89.28
+=================  ===================================================  =====
+
+The bench works in 1/16 LSB with the ideal value rounded to that unit, so
+the bound is written as ceil(16 x 89.28 + 0.5) = 1,429 units, or 89.31 LSB.
+At mu = 1/2 the interpolator's own error on the 0.2 tone is
+1,500 (1 - 1.125 cos(0.2 pi) + 0.125 cos(0.6 pi)) = 76.8 LSB, so the bound
+is 16 % above the largest error that this input can show. The model's
+largest distance over the segment is 77.29 LSB.
+
+Only outputs whose four points the specification gives exactly are bounded.
+The outputs before sample Dd + 3 of the segment include points from before
+the core reset, which are 0. A bulk delay change of more than one sample is
+a jump in time, and the outputs that it disturbs are compared bit for bit
+only. These are the first two after the jump, and the first three after a
+jump to 511, where the older ring read gives 0 and reaches p3 two samples
+later. Outputs from sample 1,440 on are not bounded, so that every bounded
+symbol leaves before the end of the run.
+
+The steps of the segment are given in the table below as Dd + F/256. Each
+applies at the sample given. The segment has 10 % of idle cycles in bursts
+of one to four, and a step on the sample after another step follows a gap
+of four cycles for each write and the commit. About half of the other
+steps come on a sample without a gap before it.
+
+======================  ====================================================
+Delays                  Steps
+======================  ====================================================
+0 and 1                 0 + 128/256 to 0 + 255/256 at sample 160, then
+                        0 + 255/256 to 1 + 0/256 at samples 200 and 281,
+                        back at 241 and 320, then 1 + 100/256 held for 160
+                        samples
+255 and 256             255 + 255/256 to 256 + 0/256 at samples 560 and
+                        641, back at 601 and 680
+FRAC walked down        256 + 3/256 to 255 + 253/256, one step on each of
+                        samples 760 to 765
+whole samples in a row  255 to 254 to 253 on samples 840 and 841, and back
+                        on 880 and 881, at F = 128
+510 and 511             510 + 255/256 to 511 + 0/256 at samples 960 and
+                        1,081, back at 1,041 and 1,120
+whole samples at 511    509 to 510 to 511 on samples 1,200 and 1,201, and
+                        back on 1,240 and 1,241, at F = 64
+FRAC walked up          510 + 254/256 to 511 + 1/256, one step on each of
+                        samples 1,280 to 1,283
+jumps                   to 0, 511 and 3 at samples 1,320, 1,360 and 1,400
+======================  ====================================================
+
+8 Checks of release 1.1
+=======================
+
+Release 1.1 changes three behaviours in which the model and the RTL of
+release 1.0 agreed, so that the bit-exact bench passed on them. The checks
+that cover them are listed in the table below, with the first message of
+the 1.0 RTL for each. They were run with the cases of release 1.1 on the
+RTL of release 1.0, with the error limit of the bench raised so that every
+check reports.
+
+=======================  ==================================  =====================================
+Run and check            Covers                              Release 1.0
+=======================  ==================================  =====================================
+``delays``, bound        the interpolator points across      25 symbols out of bound, first
+                         every step of section 7, both       "symbol 100 of segment 1: (871,
+                         directions, with gaps, and Dd = 0   -1026) is 1849.31 LSB from the ideal
+                         and 1 held in traffic               (-978.31, -1017.38), bound 89.31 LSB"
+``delays``, symbols      the same, bit for bit, with the     "symbol 276 of segment 0: expected
+                         jumps of both segments              (271, 110), got (272, 110)"
+``core_reset_fill``,     the jump from 511 to 11 in traffic  "symbol 483 of segment 1: expected
+symbols                                                      (-109, -400), got (-405, -14)"
+``steer_off``, WEIGHT    a phase trial at D/S 0.3012         "op 57: read of 0x114 gave
+                         against 0.2731, PHASE_STEP 128,     0x00800400, expected 0x00000400"
+                         reverted at the window end with
+                         STEER_EN = 0
+``steer_off``, symbols   the weight in use after that        "symbol 2118 of segment 1: expected
+                         window end                          (735, -595), got (862, -400)"
+``axi_reset_settings``,  every control register read after   "op 16: read of 0x00c gave
+control reads            the AXI reset alone in segment 0    0x00000000, expected 0x0000000b"
+``axi_reset_settings``,  a commit of MAIN_GAIN alone after   "symbol 502 of segment 0: expected
+symbols                  that AXI reset keeps the other      (-452, 910), got (-429, 919)"
+                         settings
+``axi_reset_settings``,  DELAY_DIV and FRAC read after the   "op 40: read of 0x00c gave
+control reads            AXI reset alone before segment 3    0x00000000, expected 0x0000000b"
+``axi_reset_settings``,  segment 6 runs on the reset values   "symbol 1 of segment 6: expected
+symbols                  that the overlap from R + 1         (101, -254), got (26, -55)"
+                         clears
+=======================  ==================================  =====================================
+
+The jumps of ``delays``, ``core_reset_fill`` and ``axi_reset_settings`` also
+change the symbols of release 1.0 by one LSB long after the jump, because
+the equalizer adapts on the outputs that the jump disturbs. Some checks pass
+on release 1.0 as well. The steps that rise to F = 0 at an odd sample
+(281, 641 and 1,081) put the one output that 1.0 gets wrong on an odd
+sample, which the port does not show. The window of ``steer_off`` that ends
+with STEER_EN = 0 and a trial that lowered D/S keeps the trial under both
+releases. DELAY_DIV and FRAC read 0 after both resets at once under both
+releases. After the overlap from R + 1 every control register reads its
+reset value under both releases, and the commit of MAIN_GAIN alone in
+segment 6 brings in the same settings. Release 1.0 fails on every symbol
+of segment 6 before that commit, and afterwards by at most 2 LSB on some
+symbols up to symbol 191, because its equalizer adapted on other outputs.
+
+The 1.1 RTL with the settings loaded only up to R + 1, as in release 1.0,
+fails the same check with the same message, on 163 symbols of segment 6.
+
+The case generator asserts what each new part of a case is built to show.
+With the model of release 1.0 it stops in ``delays`` on the model's distance
+from the ideal tone (1,849.28 LSB against 89.28 LSB), and in ``steer_off``
+on the decisions of the second segment (reference, off, off). With the
+control registers cleared by an AXI reset alone it stops in
+``axi_reset_settings`` on the settings after the commit of one setting. With
+the overlap from R + 1 kept as an AXI reset alone it stops on the settings
+that each release loads.
+
+9 Coverage and mutants
+======================
+
+The figures of release 1.1 were measured by the sign-off command with the
+design, bench, coverage and mutant checks, run on the 1.1 sources of the
+worktree. They are compared with release 1.0 in the table below.
+
+==============================  ============  ==========================
+Figure                          Release 1.0   Release 1.1
+==============================  ============  ==========================
+lines covered                   99.3 %        99.4 % (793 of 798)
+branches covered                95.3 %        95.7 % (265 of 277)
+mutants caught, all modules     28 of 30      28 of 30
+mutants caught, control logic   19 of 20      19 of 20
+==============================  ============  ==========================
+
+The survivors are the three of section 6. Of the draw over all modules, two
+further mutants were proved equivalent (``refill_2`` of the diversity delay
+line and ``held_data`` of the AXI slave, each never reset), three were set
+aside by the sign-off's own rule and drawn again, and one (the core reset
+synchronizer's bypass) is caught only by the test-mode bench, so the cases
+alone catch 27 of 30. No mutant drawn in the 1.1 logic of the diversity
+delay line, the interpolator or the AXI slave survives. The points left
+uncovered are saturation arms that the cases do not reach (interpolator
+output, equalizer accumulator and slicer input, steering amplitude and
+window sums) and the ``else`` arm of the ``live_in`` condition in the main
+delay line, which keeps its 1.0 form.
