@@ -59,3 +59,43 @@ endef
 
 EQUIVALENCE_SETTINGS = $(REFERENCE) $(EQUIVALENCE) $(EQUIVALENCE_THREADS) $(EQUIVALENCE_WALL_SECONDS) \
 	| $(SYNTHESIS_VERSION) | $(EQUIVALENCE_VERSION)
+
+# --------------------------------------------------------------------------
+# Netlist against netlist
+# --------------------------------------------------------------------------
+
+# The ECO's layout netlist against the synthesized netlist of the same RTL.
+# Spare flip-flops have no partner in the reference, so the registers are
+# matched freely rather than one to one; the spares drive only their scan
+# outputs, which are off in functional mode.
+define run_netlist_equivalence
+rm -rf $@ $(NETLIST_EQUIV_DIR)/in $(NETLIST_EQUIV_DIR)/job.yaml
+mkdir -p $(NETLIST_EQUIV_DIR)/in
+$(PYTHON) tools/remove_port.py $(NETLIST_EQUIV_REFERENCE) $(NETLIST_EQUIV_DIR)/in/golden.v --top $(TOP) --port scan_out
+$(PYTHON) tools/remove_port.py $(NETLIST_EQUIV_NETLIST) $(NETLIST_EQUIV_DIR)/in/netlist.v --top $(TOP) --port scan_out
+{ \
+	echo "input_paths:"; \
+	echo "  - ['in/golden.v']"; \
+	echo "  - ['in/netlist.v']"; \
+	echo "verilog_design1_top: '$(TOP)'"; \
+	echo "verilog_design2_top: '$(TOP)'"; \
+	echo "liberty_files: ['$(SLOW_CELLS)', '$(SLOW_MACROS)']"; \
+	echo "registers: free"; \
+	echo "mode: replace"; \
+	echo "golden_x: free"; \
+	echo "clock: ['clk', 's_axi_aclk']"; \
+	echo "control_rule: off"; \
+	echo "constants: {scan_en: 0, test_mode: 0}"; \
+	echo "threads: $(EQUIVALENCE_THREADS)"; \
+	echo "budget_wall_s: $(EQUIVALENCE_WALL_SECONDS)"; \
+	echo "report_json: equivalence.json"; \
+	echo "log_file: equivalence.log"; \
+} > $(NETLIST_EQUIV_DIR)/job.yaml
+cd $$(realpath $(NETLIST_EQUIV_DIR)) && { \
+	$(EQUIVALENCE) --config job.yaml > equivalence.out 2>&1; \
+	status=$$?; \
+	tail -n 2 equivalence.out; \
+	test $$status -eq 0 || { echo "equivalence: exit $$status, and only 0 passes"; exit 1; }; \
+}
+touch $@
+endef
