@@ -58,6 +58,8 @@ synth: $(SYNTH_NETLIST)
 -include flow/views.mk
 -include flow/pictures.mk
 -include flow/counts.mk
+-include flow/density.mk
+include flow/eco.mk
 
 # --------------------------------------------------------------------------
 # Equivalence
@@ -84,11 +86,14 @@ equiv: $(EQUIV_DIR)/equivalent
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_CHECKS      := lock,design,bench,coverage,mutants
 
-.PHONY: signoff-function signoff-early equiv-placed ci
+.PHONY: signoff-function signoff-function-eco signoff-early equiv-placed ci
 
 # Each sign-off run gets a folder of its own, since a run empties it.
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff_function
+
+signoff-function-eco: eco-source
+	signoff run $(ECO_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff_function_eco
 
 signoff-early: $(FLOW_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(BUILD)/signoff_early
@@ -97,7 +102,8 @@ equiv-placed: $(FLOW_DIR)/placed.v
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/placed.v EQUIV_DIR=$(BUILD)/equiv_placed
 
 ci:
-	scripts/ci_steps.sh signoff-function flow-place flow-check equiv-placed signoff-early
+	scripts/ci_steps.sh signoff-function flow-place flow-check equiv-placed signoff-early \
+	  signoff-function-eco eco-equiv-synth
 
 # The whole sign-off from the netlist to the GDS, then the project's own
 # checks of what the sign-off does not measure.
@@ -113,7 +119,8 @@ flow-check-final: $(FLOW_DIR)/final.def
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/final.def
 
 signoff:
-	scripts/ci_steps.sh supply-sources-check views signoff-run scan-flush-final four-state flow-check-final clock-report broadcast-table handoff-check
+	scripts/ci_steps.sh supply-sources-check views signoff-run scan-flush-final four-state flow-check-final clock-report broadcast-table handoff-check \
+	  $(ECO_SIGNOFF_STEPS)
 
 # The sign-off feeds the grid where the top's straps cross its stripes. The
 # points follow the grid, so the committed list must match the layout's.
@@ -156,7 +163,11 @@ help:
 	@echo "make clock-report  skew and insertion delay per clock and corner"
 	@echo "make broadcast-table  doc/broadcast_table.rst"
 	@echo "make ci            the checks of continuous integration"
-	@echo "make signoff       the whole sign-off and the project's own checks"
+	@echo "make signoff       the whole sign-off and the project's own checks, for 1.0 and then the ECO"
+	@echo "make eco-final     1.1 sources (eco/README.rst), netlist and ECO stages into $(ECO_DIR)"
+	@echo "make eco-views-commit  copies the 1.1 LEF and both Liberty views into $(ECO_VIEWS_KEPT)"
+	@echo "make signoff-eco   the ECO's sign-off and own checks alone"
+	@echo "make supply-shapes-check  supply wires and vias of the ECO against 1.0; supply-shapes-check-bad must fail"
 	@echo "make drc-full      the sign-off's DRC with the kit's extra rules"
 	@echo "make supply-sources  feed points of the top's straps for the sign-off"
 	@echo "make help     this list"
