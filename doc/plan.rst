@@ -687,3 +687,50 @@ bypassed, so the chains mix both domains freely. The clock gates take
 ``scan_en`` on their test enable and pass every edge while it is high. The
 chains shift at 25 MHz on ``clk`` alone. The SRAMs are not in the chains,
 and their BIST is held off in the wrapper.
+
+8 Release 1.1
+=============
+
+Release 1.1 corrects three functional defects of 1.0 (design review, items
+E1 to E3) as an ECO on the routed 1.0 database. The outline, pins, SRAMs,
+power grid and the place of every 1.0 cell that the fix keeps stay as they
+are, and the 1.0 sources, constraints and scripts are unchanged, so make
+still rebuilds 1.0 byte for byte.
+
+The diversity branch gets a delay line of its own
+(``diversity_delay_line``). Its ring of 512 words is split on address bit
+0 across the two SRAMs of the branch, even samples in one and odd in the
+other, so that each step reads x[n - Dd] and x[n - Dd - 1] from the two
+read ports. The interpolator keeps the four points of the previous sample
+in four history registers and forms the new points from the two reads and
+that history, as the interface specification (section 4.2) gives. The main
+branch keeps its 1.0 delay line, banked on address bit 8. The SRAMs are
+the same four instances in the same places, and only their address and
+enable nets change. The AXI slave loads its control registers from the
+committed settings during an AXI reset, the input stage loads the settings
+in force one edge longer after a core reset, and the steering controller
+decides a pending trial when steering is off.
+
+The ECO runs in five stages on the 1.0 database (``flow/eco_*.tcl``):
+
+=======  ================================================================
+Stage    Work
+=======  ================================================================
+logic    the changed cones of the 1.1 netlist in, the dead logic out, new
+         cells placed near their logic with every 1.0 cell locked, new
+         flops on nearby clock leaves
+spares   spare clusters across the L, every new and spare flop stitched
+         into the eight chains
+repair   slew, load, setup and hold repair of what changed
+route    decaps in the free sites, incremental global and detailed route,
+         antenna repair, post-route repair, filler cells
+finish   the 1.0 finish script and GDS stream
+=======  ================================================================
+
+The functional patch is computed by ``scripts/eco_patch.py`` from the 1.0
+and 1.1 synthesized netlists. Each endpoint whose cone is proved unchanged
+keeps its 1.0 logic, and the others take the cells of the 1.1 netlist.
+Each spare cluster holds a two-input NAND, NOR and exclusive OR, an
+inverter, a buffer, a two-input multiplexer and a scan flop with reset,
+with their inputs tied and outputs open, so that a later fix can be made in
+metal alone. The clusters take about 1% of the cell area.

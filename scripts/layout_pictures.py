@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==========================================================================
 # layout_pictures.py
-# Floorplan pictures by unit and by routing congestion
+# Floorplan pictures by unit, routing congestion and ECO
 # ==========================================================================
 
 import argparse
@@ -312,17 +312,115 @@ def cell_box(layout, macros, name):
 
 
 # --------------------------------------------------------------------------
+# ECO cells
+# --------------------------------------------------------------------------
+
+START_RELEASE = "1.0"
+ECO_RELEASE = "1.1"
+
+# class, colour, in drawing order
+KEPT = (f"{START_RELEASE} cells in place", 0xd9d9d9)
+DECAPS = ("decaps", 0xa1d99b)
+REPAIR = ("repair buffers", 0x9467bd)
+NEW_LOGIC = ("new logic of the patch", 0xe8590c)
+SPARES = ("spare cells", 0x1f4fa0)
+ECO_CLASSES = [KEPT, DECAPS, REPAIR, NEW_LOGIC, SPARES]
+
+# The repair commands name the buffers they insert after the kind of fix.
+REPAIR_NAME = re.compile(r"(hold|rebuffer|load_slew|fanout|split|clone|wire|max_length)\d+$")
+SPARE_CLUSTER = re.compile(r"spare_(\d+)_")
+
+
+def eco_classes(before, after, settings, macros):
+    """Class of every standard cell of the ECO other than fill, and the counts."""
+    fill = setting(settings, "fill_cells", list)
+    sram_pattern = setting(settings, "sram_pattern")
+    start = {name: entry for name, entry in before["components"].items() if entry[0] not in fill}
+
+    # The patch's new cells have the prefix eco_, except its registers, which
+    # keep the names that synthesis gives them. A register that synthesis
+    # named anew keeps the master and place of its 1.0 cell, so it is no new
+    # cell.
+    removed = {entry: name for name, entry in start.items() if name not in after["components"]}
+    renamed = 0
+
+    cells = {}
+    counts = Counter()
+    for name, entry in after["components"].items():
+        master = entry[0]
+        if master in fill or fnmatch.fnmatch(master, sram_pattern):
+            continue
+        macro_size(macros, master)
+        if name in start:
+            label = KEPT[0]
+        elif master.startswith("sg13g2_decap_"):
+            label = DECAPS[0]
+        elif name.startswith("spare_"):
+            label = SPARES[0]
+        elif name.startswith("eco_"):
+            label = NEW_LOGIC[0]
+            if name.startswith("eco_tree_"):
+                counts["tree buffers"] += 1
+        elif REPAIR_NAME.match(name):
+            label = REPAIR[0]
+        elif "." in name and entry in removed:
+            label = KEPT[0]
+            del removed[entry]
+            renamed += 1
+        elif "." in name:
+            label = NEW_LOGIC[0]
+            counts["registers"] += 1
+        else:
+            raise PictureError(f"new cell {name} ({master}) of {after['path']} is of no ECO class")
+        cells[name] = label
+        counts[label] += 1
+
+    for label, _ in ECO_CLASSES:
+        if counts[label] == 0:
+            raise PictureError(f"no {label} in {after['path']} against {before['path']}")
+    counts["renamed"] = renamed
+    counts["removed"] = len(removed)
+    return cells, counts
+
+
+def spare_clusters(layout, macros, cells):
+    boxes = {}
+    for name, label in cells.items():
+        match = SPARE_CLUSTER.match(name)
+        if label != SPARES[0] or not match:
+            continue
+        x1, y1, x2, y2 = cell_box(layout, macros, name)
+        box = boxes.get(match.group(1), (x1, y1, x2, y2))
+        boxes[match.group(1)] = (min(box[0], x1), min(box[1], y1), max(box[2], x2), max(box[3], y2))
+    return [boxes[key] for key in sorted(boxes, key=int)]
+
+
+# --------------------------------------------------------------------------
 # Timing report
 # --------------------------------------------------------------------------
 
 def worst_setup_path(path):
     """Worst path of a max-delay report, recovery checks left out."""
+    return min(setup_paths(path), key=lambda candidate: candidate["slack"])
+
+
+def worst_endpoints(path, count):
+    """Worst path to each of the count worst endpoints of a max-delay report."""
+    chosen = []
+    for candidate in sorted(setup_paths(path), key=lambda candidate: candidate["slack"]):
+        if candidate["end"] not in [found["end"] for found in chosen]:
+            chosen.append(candidate)
+    return chosen[:count]
+
+
+def setup_paths(path):
+    """Paths of a max-delay report in their order, recovery checks left out."""
     if not os.path.exists(path):
         raise PictureError(f"timing report {path} not found")
     blocks = re.split(r"^Startpoint: ", open(path).read(), flags=re.M)[1:]
     if not blocks:
         raise PictureError(f"no path in the timing report {path}")
-    worst = None
+    paths = []
     for block in blocks:
         start = block.split()[0]
         endpoint = re.search(r"^Endpoint: (\S+)[ \t]*\n?\s*\((.*)\)", block, re.M)
@@ -354,13 +452,11 @@ def worst_setup_path(path):
         for point in points:
             if not unique or unique[-1] != point:
                 unique.append(point)
-        candidate = {"start": start, "end": endpoint.group(1), "slack": float(slack.group(1)),
-                     "state": slack.group(2), "group": group.group(1).strip(), "points": unique}
-        if worst is None or candidate["slack"] < worst["slack"]:
-            worst = candidate
-    if worst is None:
+        paths.append({"start": start, "end": endpoint.group(1), "slack": float(slack.group(1)),
+                      "state": slack.group(2), "group": group.group(1).strip(), "points": unique})
+    if not paths:
         raise PictureError(f"no setup path in the timing report {path}")
-    return worst
+    return paths
 
 
 def path_locations(layout, macros, path):
@@ -552,6 +648,30 @@ class Legend:
         self.y -= self.canvas.line
 
 
+def path_styles(canvas):
+    """Layers of a timing path: halo, wire, start and end."""
+    halo = canvas.style(0xffffff)
+    wire = canvas.style(0x000000)
+    start_fill = canvas.style(0x00c000, frame=0x000000)
+    end_fill = canvas.style(0xff2020, frame=0x000000)
+    return halo, wire, start_fill, end_fill
+
+
+def draw_path(canvas, styles, locations):
+    halo, wire, start_fill, end_fill = styles
+    canvas.wire(halo, locations, 8 / canvas.scale)
+    canvas.wire(wire, locations, 3 / canvas.scale)
+    for x, y in locations[1:-1]:
+        canvas.circle(wire, x, y, 3 / canvas.scale)
+    canvas.circle(wire, *locations[0], 9 / canvas.scale)
+    canvas.circle(start_fill, *locations[0], 7 / canvas.scale)
+    half = 8 / canvas.scale
+    x, y = locations[-1]
+    canvas.rectangle(wire, (x - half - 2 / canvas.scale, y - half - 2 / canvas.scale,
+                            x + half + 2 / canvas.scale, y + half + 2 / canvas.scale))
+    canvas.rectangle(end_fill, (x - half, y - half, x + half, y + half))
+
+
 def source_line(label, path, run):
     return f"{label} {path}" + (f" (run {run})" if run else "")
 
@@ -583,21 +703,8 @@ def draw_units(arguments, settings, macros):
     floorplan_layers = draw_floorplan(canvas, plan)
     pin_layers = draw_pins(canvas, layout, plan)
 
-    halo = canvas.style(0xffffff)
-    wire = canvas.style(0x000000)
-    start_fill = canvas.style(0x00c000, frame=0x000000)
-    end_fill = canvas.style(0xff2020, frame=0x000000)
-    canvas.wire(halo, locations, 8 / canvas.scale)
-    canvas.wire(wire, locations, 3 / canvas.scale)
-    for x, y in locations[1:-1]:
-        canvas.circle(wire, x, y, 3 / canvas.scale)
-    canvas.circle(wire, *locations[0], 9 / canvas.scale)
-    canvas.circle(start_fill, *locations[0], 7 / canvas.scale)
-    half = 8 / canvas.scale
-    x, y = locations[-1]
-    canvas.rectangle(wire, (x - half - 2 / canvas.scale, y - half - 2 / canvas.scale,
-                            x + half + 2 / canvas.scale, y + half + 2 / canvas.scale))
-    canvas.rectangle(end_fill, (x - half, y - half, x + half, y + half))
+    halo, wire, start_fill, end_fill = styles = path_styles(canvas)
+    draw_path(canvas, styles, locations)
 
     label_floorplan(canvas, plan, "kept empty", backing=False)
 
@@ -630,6 +737,94 @@ def draw_units(arguments, settings, macros):
     print(f"units: {len(cells)} cells, " + ", ".join(f"{label} {counts[label]}" for label, _ in classes if counts[label]))
     print(f"worst setup path: {path['start']} to {path['end']}, slack {path['slack']:+.4f} ns ({path['state']}), "
           f"{len(locations)} points")
+    print(f"wrote {arguments.png}")
+
+
+# --------------------------------------------------------------------------
+# ECO picture
+# --------------------------------------------------------------------------
+
+def draw_eco(arguments, settings, macros):
+    before = read_def(arguments.start_def, with_nets=False)
+    layout = read_def(arguments.def_file, with_nets=False)
+    plan = floorplan(layout, settings, macros)
+    cells, counts = eco_classes(before, layout, settings, macros)
+    clusters = spare_clusters(layout, macros, cells)
+    if arguments.paths < 1:
+        raise PictureError(f"--paths {arguments.paths} draws no path")
+    paths = worst_endpoints(arguments.timing, arguments.paths)
+    locations = [path_locations(layout, macros, path) for path in paths]
+
+    canvas = Canvas(plan, bottom_margin=30, left_margin=30)
+    layers = {label: canvas.style(colour) for label, colour in ECO_CLASSES}
+    for name, label in cells.items():
+        canvas.rectangle(layers[label], cell_box(layout, macros, name))
+
+    # Each cluster is framed, because its few cells are hard to see alone.
+    cluster_frame = canvas.style(SPARES[1])
+    margin = 5 / canvas.scale
+    for x1, y1, x2, y2 in clusters:
+        canvas.frame(cluster_frame, corners((x1 - margin, y1 - margin, x2 + margin, y2 + margin)), 2 / canvas.scale)
+
+    floorplan_layers = draw_floorplan(canvas, plan)
+
+    styles = path_styles(canvas)
+    for points in locations:
+        draw_path(canvas, styles, points)
+
+    label_floorplan(canvas, plan, "kept empty", backing=False)
+
+    # Endpoints often sit close together, so a number that would cover
+    # another moves up by a line.
+    half = 10 / canvas.scale
+    taken = []
+    for number, points in enumerate(locations, 1):
+        x, y = points[-1][0] + half + 3 / canvas.scale, points[-1][1] - half
+        while any(abs(x - other_x) < 2 * canvas.char and abs(y - other_y) < canvas.line
+                  for other_x, other_y in taken):
+            y += canvas.line
+        taken.append((x, y))
+        canvas.text(x, y, str(number), backing=True)
+
+    draw_title(canvas, [
+        f"{arguments.top} {ECO_RELEASE}: cells of the ECO over the {START_RELEASE} layout and the worst setup paths",
+        source_line("cells from", arguments.def_file, arguments.run)
+        + f", {START_RELEASE} cells from {arguments.start_def}",
+        f"paths from {arguments.timing}",
+    ])
+
+    legend = Legend(canvas)
+    legend.heading(f"Standard cells of {ECO_RELEASE} (count)")
+    for label, _ in ECO_CLASSES:
+        legend.entry(layers[label], f"{label:<34}{counts[label]:>6}")
+    legend.entry(cluster_frame, f"{'spare cluster':<34}{len(clusters):>6}", shape="frame")
+    legend.note(f"The new logic holds {counts['registers']} registers and")
+    legend.note(f"{counts['tree buffers']} clock and scan enable buffers.")
+    legend.note(f"{counts['renamed']} renamed registers stay in place.")
+    legend.note(f"The patch removed {counts['removed']} cells of {START_RELEASE}.")
+    legend.heading("Floorplan")
+    legend.entry(floorplan_layers["sram"], "SRAM")
+    legend.entry(floorplan_layers["notch"], "notch, kept empty")
+
+    halo, wire, start_fill, end_fill = styles
+    legend.heading(f"Worst setup paths to {len(paths)} endpoints")
+    for number, path in enumerate(paths, 1):
+        on_path = [name for kind, name in path["points"] if kind == "cell"]
+        new = sum(1 for name in on_path if cells.get(name, KEPT[0]) != KEPT[0])
+        legend.entry((halo, wire), f"{number}  slack {path['slack']:+.3f} ns, group {path['group']}", shape="line")
+        legend.note(f"   {len(on_path)} cells, {new} of them new")
+        legend.entry((wire, start_fill), f"start {path['start']}", shape="start")
+        legend.entry((wire, end_fill), f"end   {path['end']}", shape="end")
+
+    canvas.save(arguments.png, f"Generated by {SCRIPT} from {arguments.start_def}, {arguments.def_file} "
+                               f"and {arguments.timing}")
+    print(f"eco: {len(cells)} cells, " + ", ".join(f"{label} {counts[label]}" for label, _ in ECO_CLASSES)
+          + f", {len(clusters)} spare clusters, {counts['registers']} new registers, "
+          f"{counts['tree buffers']} clock and scan enable buffers, {counts['renamed']} renamed, "
+          f"{counts['removed']} removed")
+    for number, (path, points) in enumerate(zip(paths, locations), 1):
+        print(f"setup path {number}: {path['start']} to {path['end']}, slack {path['slack']:+.4f} ns "
+              f"({path['state']}), {len(points)} points")
     print(f"wrote {arguments.png}")
 
 
@@ -795,7 +990,7 @@ def draw_congestion(arguments, settings, macros):
 # --------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Draw the floorplan by unit or by routing congestion.")
+    parser = argparse.ArgumentParser(description="Draw the floorplan by unit, by congestion or by ECO cell class.")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl"))
     parser.add_argument("--top", default="combiner_equalizer")
     parser.add_argument("--run", default="", help="run name for the title line")
@@ -809,6 +1004,12 @@ def main():
     congestion.add_argument("gcells", help="gcell usage file of flow/congestion.tcl")
     congestion.add_argument("png")
     congestion.add_argument("--database", required=True, help="database that was routed, for the title")
+    eco = commands.add_parser("eco", help="cells of an ECO over its start layout and the worst setup paths")
+    eco.add_argument("start_def", help="layout that the ECO starts from")
+    eco.add_argument("def_file")
+    eco.add_argument("timing", help="setup timing report")
+    eco.add_argument("png")
+    eco.add_argument("--paths", type=int, default=3, help="number of endpoints whose worst path is drawn")
     arguments = parser.parse_args()
 
     try:
@@ -816,6 +1017,8 @@ def main():
         macros, _, _ = read_lef([setting(settings, name) for name in ("tech_lef", "cell_lef", "sram_lef")])
         if arguments.picture == "units":
             draw_units(arguments, settings, macros)
+        elif arguments.picture == "eco":
+            draw_eco(arguments, settings, macros)
         else:
             draw_congestion(arguments, settings, macros)
     except (PictureError, CheckError, OSError) as error:
