@@ -687,15 +687,20 @@ proc has_room {net} {
 # under the fanout limit. Pins that find none are grouped, eight at most,
 # round the pin with the most others within reach, and each group gets a
 # buffer of its own amid its pins. A pin left over joins such a group that
-# has room within half as far again. The buffer takes the input net of the
-# leaf buffer nearest to the group where that has room, so that its delay
-# is about the leaf's. Failing that, it hangs below a leaf with room.
+# has room within half as far again.
 #
-# A clock group beyond reach of that leaf buffer is fed by a branch buffer
-# that stands beside the leaf buffer, so that the tree's net gains only a
-# pin and a short stub, and the long wire is driven by a strong buffer
-# rather than by the tree's, which may be small. Its registers are clocked
-# one buffer later than their neighbours of the start layout.
+# A clock group hangs below a net of the start tree through a chain of new
+# buffers as long as the tree's own below that net, so that its registers
+# sit at the depth of their neighbours. The chain runs straight from the
+# net's nearest pin to the group, one buffer at the end of each equal part,
+# the last amid the group. Of the nearest such nets and two buffer sizes,
+# the pair is taken whose estimated arrival at the group comes closest to
+# the mean of the start registers of that clock. A net whose own registers
+# the new load would delay by more than 10 ps pays twice that excess, and
+# each buffer of the chain costs 5 ps, so that a shorter chain wins a tie.
+# A scan enable group takes the input net of the nearest leaf buffer with
+# room, and failing that hangs below a leaf with room, as does a clock
+# group that finds no such net.
 set leaf_reach   [expr {50 * [$block getDbUnitsPerMicron]}]
 set group_reach  [expr {100 * [$block getDbUnitsPerMicron]}]
 set tree_cells   {}
@@ -717,6 +722,203 @@ proc group_master {leaf_master} {
     return $floor
   }
   return $leaf_master
+}
+
+# --------------------------------------------------------------------------
+# Clock branches of new registers
+# --------------------------------------------------------------------------
+
+# Arrivals are estimated from placement, with the clocks propagated
+# through the start tree.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $signal_layers
+source $rc_estimates
+
+set branch_reach   [expr {250 * [$block getDbUnitsPerMicron]}]
+set branch_depth   3
+set branch_choices 10
+set branch_cells   {sg13g2_buf_4 sg13g2_buf_8}
+set clock_means    {}
+
+proc arrival {iterm} {
+  set pin [sta::db_to_sta_pin $iterm]
+  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+
+# mean arrival at the clock pins of the start registers of a clock
+proc clock_mean {clock} {
+  if {![dict exists $::clock_means $clock]} {
+    set sum   0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+      set clocks [lmap entry [get_property $pin clocks] {get_name $entry}]
+      set iterm  [sta::sta_to_db_pin $pin]
+      if {$clocks ne [list $clock] || $iterm eq "NULL" || [dict exists $::is_added [[$iterm getInst] getName]]} {
+        continue
+      }
+      set sum [expr {$sum + [arrival $iterm]}]
+      incr count
+    }
+    if {$count == 0} {
+      error "clock $clock reaches no register of the start layout"
+    }
+    dict set ::clock_means $clock [expr {$sum / $count}]
+  }
+  return [dict get $::clock_means $clock]
+}
+
+# Nets of the start tree below a root, each with the number of tree buffers
+# between it and the nearest register clock pin below it.
+proc tree_depths {root} {
+  set depths {}
+  set order  [list $root]
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    foreach iterm [loads_of [lindex $order $index]] {
+      set inst [$iterm getInst]
+      if {[is_buffer $inst] && ![dict exists $::is_added [$inst getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend order [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  foreach net [lreverse $order] {
+    set depth Inf
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && [dict exists $depths $output]} {
+          set depth [expr {min($depth, 1 + [dict get $depths $output])}]
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"} {
+        set depth 0
+      }
+    }
+    dict set depths $net $depth
+  }
+  return $depths
+}
+
+proc nearest_pin {net x y} {
+  set best     {}
+  set distance Inf
+  foreach iterm [$net getITerms] {
+    lassign [center [$iterm getInst]] pin_x pin_y
+    set here [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$here < $distance} {
+      set best     [list $pin_x $pin_y]
+      set distance $here
+    }
+  }
+  return [list $distance {*}$best]
+}
+
+# A chain of buffers from a net to the pins of a group, each buffer on the
+# straight line from start to end. Returns the cells and nets it made.
+proc chain {master_name input length start_x start_y end_x end_y iterms} {
+  set cells {}
+  set nets  {}
+  set master [$::db findMaster $master_name]
+  for {set step 1} {$step <= $length} {incr step} {
+    set name   "${::patch_prefix}branch_[llength $cells]"
+    set buffer [odb::dbInst_create $::block $master $name]
+    set output [odb::dbNet_create $::block "${name}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    set x [expr {round($start_x + ($end_x - $start_x) * $step / double($length))}]
+    set y [expr {round($start_y + ($end_y - $start_y) * $step / double($length))}]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend cells $buffer
+    lappend nets $output
+    set input $output
+  }
+  foreach iterm $iterms {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $input
+  }
+  return [list $cells $nets]
+}
+
+proc unchain {made iterms} {
+  lassign $made cells nets
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  foreach cell $cells {
+    odb::dbInst_destroy $cell
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+
+# The chosen tap net and chain length for a group around x and y, or an
+# empty list where no tree net within reach has room.
+proc branch_tap {iterms x y} {
+  set choices {}
+  dict for {net depth} $::tap_depths {
+    if {$depth < 1 || $depth > $::branch_depth || ![has_room $net]} {
+      continue
+    }
+    lassign [nearest_pin $net $x $y] distance pin_x pin_y
+    if {$distance <= $depth * $::branch_reach} {
+      lappend choices [list $distance $net $depth $pin_x $pin_y]
+    }
+  }
+  if {$choices eq {}} {
+    return {}
+  }
+  set saved {}
+  foreach iterm $iterms {
+    lappend saved [$iterm getNet]
+  }
+
+  set best      {}
+  set best_cost Inf
+  foreach choice [lrange [lsort -real -index 0 $choices] 0 [expr {$::branch_choices - 1}]] {
+    lassign $choice distance net depth pin_x pin_y
+    set others [loads_of $net]
+    estimate_parasitics -placement
+    set before [lmap iterm $others {arrival $iterm}]
+    foreach master $::branch_cells {
+      set made [chain $master $net $depth $pin_x $pin_y $x $y $iterms]
+      estimate_parasitics -placement
+      set clock [get_name [lindex [get_property [sta::db_to_sta_pin [lindex $iterms 0]] clocks] 0]]
+      set group [lmap iterm $iterms {arrival $iterm}]
+      set late  [tcl::mathfunc::max {*}$group]
+      set early [tcl::mathfunc::min {*}$group]
+      set shift 0.0
+      foreach iterm $others time $before {
+        set shift [expr {max($shift, [arrival $iterm] - $time)}]
+      }
+      unchain $made $iterms
+      set mean [clock_mean $clock]
+      set cost [expr {max(abs($late - $mean), abs($early - $mean)) + 2 * max(0.0, $shift - 0.01) + 0.005 * $depth}]
+      set dbu  [$::block getDbUnitsPerMicron]
+      puts [format "logic: group of %d at %7.1f %7.1f, %-34s depth %d at %6.1f um, %-13s %.3f to %.3f ns (mean %.3f), tree %+.3f ns" \
+        [llength $iterms] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$net getName] $depth \
+        [expr {$distance / double($dbu)}] $master $early $late $mean $shift]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best      [list $net $depth $pin_x $pin_y $master]
+      }
+    }
+  }
+  foreach iterm $iterms net $saved {
+    if {$net ne "NULL"} {
+      $iterm connect $net
+    }
+  }
+  return $best
 }
 
 proc connect_leaves {iterms leaves clock} {
@@ -799,6 +1001,24 @@ proc connect_leaves {iterms leaves clock} {
     set x [expr {$x / [llength $group]}]
     set y [expr {$y / [llength $group]}]
 
+    if {$clock} {
+      set tap [branch_tap $group $x $y]
+      if {$tap ne {}} {
+        lassign $tap input depth start_x start_y master
+        puts "logic: group of [llength $group] takes $depth $master below [$input getName]"
+        for {set step 1} {$step <= $depth} {incr step} {
+          set input [tree_buffer $master $input \
+            [expr {round($start_x + ($x - $start_x) * $step / double($depth))}] \
+            [expr {round($start_y + ($y - $start_y) * $step / double($depth))}]]
+        }
+        foreach iterm $group {
+          reconnect $iterm $input
+        }
+        lappend made $input
+        continue
+      }
+    }
+
     set by_distance [lsort -real -index 0 [lmap net $leaves {
       set driver [driver_of $net]
       if {$driver eq "NULL"} {
@@ -809,8 +1029,6 @@ proc connect_leaves {iterms leaves clock} {
     }]]
     set input  "NULL"
     set master "NULL"
-    set beside "NULL"
-    set far    0
     foreach entry $by_distance {
       set driver [[driver_of [lindex $entry 1]] getInst]
       if {![is_buffer $driver]} {
@@ -820,8 +1038,6 @@ proc connect_leaves {iterms leaves clock} {
       if {[has_room $parent]} {
         set input  $parent
         set master [master_of $driver]
-        set beside $driver
-        set far    [expr {$clock && [lindex $entry 0] > $::group_reach}]
         break
       }
     }
@@ -846,10 +1062,6 @@ proc connect_leaves {iterms leaves clock} {
       continue
     }
 
-    if {$far} {
-      lassign [center $beside] beside_x beside_y
-      set input [tree_buffer [lindex $::clock_cells end] $input $beside_x $beside_y]
-    }
     set output [tree_buffer $master $input $x $y]
     foreach iterm $group {
       reconnect $iterm $output
@@ -961,6 +1173,7 @@ foreach move $patch_clocks {
 }
 
 dict for {clock iterms} $clock_pins {
+  set tap_depths [tree_depths [clock_root $clock]]
   set leaves [clock_leaves [clock_root $clock]]
   if {$leaves eq {}} {
     set leaves [list [clock_root $clock]]

@@ -20,7 +20,8 @@ set spare_prefix    spare
 set spare_share     0.01
 set spare_margin    20.0
 set spare_step      10.0
-set clock_reach     200.0
+set clock_reach     120.0
+set weak_share      0.4
 set leaf_spares     2
 set branch_cell     sg13g2_buf_16
 set reset_reach     200.0
@@ -325,14 +326,20 @@ if {$sram_box ne {}} {
 # its flop, and few clusters share a leaf, so that no leaf grows a long
 # branch or a wide star that would skew its own flops. Sites that no such
 # leaf reaches get a leaf of their own below.
-set slots [dict create]
+#
+# A leaf buffer weaker than the two strongest clock buffers reaches less
+# far, because the same branch slows its own registers more.
+set slots  [dict create]
+set reach  [dict create]
+set strong [lrange $clock_cells end-1 end]
 foreach leaf $clock_leaves {
   set room [expr {min($leaf_spares, $clock_fanout - [input_count $leaf])}]
   if {$room > 0} {
     dict set slots $leaf $room
+    set share [expr {[[[driver_of $leaf] getMaster] getName] in $strong ? 1.0 : $weak_share}]
+    dict set reach $leaf [expr {round($share * $clock_reach * $dbu)}]
   }
 }
-set reach [expr {round($clock_reach * $dbu)}]
 
 set step       [expr {round($spare_step * $dbu)}]
 set candidates {}
@@ -352,7 +359,7 @@ for {set x [expr {[$core xMin] + $margin}]} {$x <= [$core xMax] - $margin} {incr
     set near {}
     dict for {leaf room} $slots {
       set distance [net_distance $leaf $x $y]
-      if {$distance <= $reach} {
+      if {$distance <= [dict get $reach $leaf]} {
         lappend near [list $leaf $distance]
       }
     }
@@ -455,6 +462,9 @@ while {[llength $sites] < $clusters} {
 # Sites that are nearest to the same such net share its buffer. The buffer
 # stands next to that net's pins, so the 1.0 net gains a short stub and one
 # pin, and the long branch is the new net, which only the spare flops see.
+# Where a buffer as strong as the new one drives that net, the new buffer
+# stands halfway to its sites instead, which shortens the star to the far
+# flops at little cost to the net's own leaves.
 set parents {}
 foreach leaf $clock_leaves {
   set parent [[[driver_of $leaf] findITerm A] getNet]
@@ -514,9 +524,15 @@ dict for {tap members} $groups {
   set centre_x [expr {$sum_x / [llength $members]}]
   set centre_y [expr {$sum_y / [llength $members]}]
 
+  # halfway to the sites below a strong tree buffer
+  lassign [nearest_pin $tap $centre_x $centre_y] pin_x pin_y
+  if {[[driver_of $tap] getMaster] eq $branch_master} {
+    set pin_x [expr {($pin_x + $centre_x) / 2}]
+    set pin_y [expr {($pin_y + $centre_y) / 2}]
+  }
   set name   "${spare_prefix}_clock_$number"
   set buffer [odb::dbInst_create $block $branch_master $name]
-  place_near $buffer {*}[nearest_pin $tap $centre_x $centre_y]
+  place_near $buffer $pin_x $pin_y
   [$buffer findITerm A] connect $tap
   set branch [odb::dbNet_create $block "${name}_net"]
   $branch setSigType CLOCK

@@ -13,3 +13,17 @@ combiner_equalizer,setup_slack_ns,0.349229
 combiner_equalizer,synth_cells,37001
 combiner_equalizer,timed_endpoints,26349
 combiner_equalizer,wire_length_um,1.72428e+06
+combiner_equalizer-eco,bench_throughput_mbaud,66.67
+combiner_equalizer-eco,cell_area_um2,661986
+combiner_equalizer-eco,core_area_um2,1.85589e+06
+combiner_equalizer-eco,die_area_um2,1.87724e+06
+combiner_equalizer-eco,excepted_endpoints,7480
+combiner_equalizer-eco,exceptions,11
+combiner_equalizer-eco,hold_slack_ns,0.14601
+combiner_equalizer-eco,max_delays_ns,50.5
+combiner_equalizer-eco,period_ns,7.5
+combiner_equalizer-eco,power_mw,66.3428
+combiner_equalizer-eco,setup_slack_ns,0.337329
+combiner_equalizer-eco,synth_cells,37801
+combiner_equalizer-eco,timed_endpoints,26842
+combiner_equalizer-eco,wire_length_um,1.84851e+06

@@ -39,13 +39,18 @@ layers = ["TopMetal1", "TopVia1"]
 # Goals of the ECO
 # --------------------------------------------------------------------------
 
-# A functional ECO that adds no cell has not applied its patch.
+# The ECO is held to about a tenth of the 1.0 layout's 44,105 cells added
+# (patch, spares, repair and clock buffers; decaps and fill are not counted)
+# and to the removals of the patch with 5% to spare. Not one 1.0 cell may
+# move: every stage legalizes with the 1.0 cells locked.
 [[goal]]
 figure = "cells_added"
 min    = 1
+max    = 4500
 
 [[goal]]
 figure = "cells_removed"
+max    = 2100
 
 [[goal]]
 figure = "cells_moved"
