@@ -150,7 +150,7 @@ ECO_VIEWS_MAKE = $(ECO_FLOW_MAKE) $(addprefix -o ,$(ECO_FINAL) $(ECO_GDS)) \
                  VIEWS_DIR=$(ECO_VIEWS_DIR) REPORTS_DIR=$(ECO_DIR)/reports HANDOFF_DIR=$(ECO_DIR)/handoff \
                  SHIFT_CHECK_DIR=$(ECO_DIR)/handoff_shift
 
-ECO_KEPT_VIEWS := $(addprefix $(ECO_VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib)
+ECO_KEPT_VIEWS := $(addprefix $(ECO_VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib _shift_slow.lib _shift_fast.lib)
 
 .PHONY: eco-views eco-views-commit eco-handoff-check
 
@@ -159,6 +159,11 @@ eco-views: $(ECO_FINAL) $(ECO_GDS)
 
 eco-handoff-check: $(ECO_FINAL) $(ECO_GDS)
 	$(ECO_VIEWS_MAKE) handoff-check
+
+.PHONY: eco-handoff-shift
+
+eco-handoff-shift: $(ECO_FINAL) $(ECO_GDS)
+	$(ECO_VIEWS_MAKE) handoff-shift
 
 .PHONY: eco-clock-report eco-density eco-density-table
 
@@ -329,4 +334,4 @@ endif
 # Steps of the ECO's sign-off, which make signoff runs after those of 1.0
 ECO_SIGNOFF_STEPS := eco-supply-sources-check eco-frozen-except-check eco-views signoff-eco-run eco-equiv-synth eco-equiv-layout \
                      eco-scan-flush eco-four-state eco-flow-check eco-clock-report supply-shapes-check eco-pins-check \
-                     eco-handoff-check
+                     eco-handoff-check eco-handoff-shift

@@ -92,6 +92,14 @@ built     = "build/eco/views/combiner_equalizer_slow.lib"
 committed = "views/1.1/combiner_equalizer_fast.lib"
 built     = "build/eco/views/combiner_equalizer_fast.lib"
 
+[[rebuilt]]
+committed = "views/1.1/combiner_equalizer_shift_slow.lib"
+built     = "build/eco/views/combiner_equalizer_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/1.1/combiner_equalizer_shift_fast.lib"
+built     = "build/eco/views/combiner_equalizer_shift_fast.lib"
+
 # --------------------------------------------------------------------------
 # Benches
 # --------------------------------------------------------------------------
