@@ -165,7 +165,13 @@ eco-handoff-check: $(ECO_FINAL) $(ECO_GDS)
 eco-handoff-shift: $(ECO_FINAL) $(ECO_GDS)
 	$(ECO_VIEWS_MAKE) handoff-shift
 
-.PHONY: eco-clock-report eco-density eco-density-table
+.PHONY: eco-clock-report eco-density eco-density-table eco-drc-full
+
+# The kit's extra DRC rules on the 1.1 layout, as drc-full runs them on 1.0
+eco-drc-full: $(ECO_FINAL) $(ECO_GDS)
+	@mkdir -p $(ECO_DIR)/drc_full
+	grep -v '^extra_rules' $(ECO_CONFIG) > $(ECO_DIR)/drc_full/$(TOP).toml
+	signoff run $(ECO_DIR)/drc_full/$(TOP).toml --only drc --out $(ECO_DIR)/drc_full/run
 
 # The kit's density deck on the 1.1 GDS. The hand-off notes carry the
 # table of the release in use, which is 1.1.
@@ -320,8 +326,11 @@ eco-scan-flush: $(ECO_FLOW_DIR)/final.v
 eco-four-state: $(ECO_APPLIED)
 	$(ECO_MAKE) four-state DESIGN=$(ECO_DESIGN) SCAN_DIR=$(ECO_SCAN_DIR) SCAN_BENCH_DIR=$(ECO_SOURCE)/tb
 
-eco-flow-check: $(ECO_FLOW_DIR)/final.def $(ECO_NETLIST)
-	$(PYTHON) scripts/check_floorplan.py $(ECO_FLOW_DIR)/final.def --netlist $(ECO_NETLIST)
+# The outline was sized at RTL freeze for the 1.0 netlist and the ECO keeps
+# it, so the starting utilization is that of the 1.0 netlist. The 1.1
+# netlist's figure on the same rows is printed beside it.
+eco-flow-check: $(ECO_FLOW_DIR)/final.def $(ECO_NETLIST) $(SYNTH_NETLIST)
+	$(PYTHON) scripts/check_floorplan.py $(ECO_FLOW_DIR)/final.def --netlist $(SYNTH_NETLIST) --later-netlist $(ECO_NETLIST)
 
 signoff-eco-run: $(ECO_FINAL) $(ECO_GDS) $(ECO_NETLIST) $(ECO_START_DEF)
 	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_DIR)

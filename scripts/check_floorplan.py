@@ -380,7 +380,7 @@ def netlist_area(path, settings, macros):
     return area
 
 
-def check_utilization(layout, settings, macros, site_height, netlist, report):
+def check_utilization(layout, settings, macros, site_height, netlist, report, later_netlist=None):
     dbu = layout["dbu"]
     rows_area = sum(length / dbu * site_height * count for _, _, length, count in layout["rows"])
     placed_area = 0.0
@@ -390,7 +390,7 @@ def check_utilization(layout, settings, macros, site_height, netlist, report):
             continue
         if component["placed"] is None:
             unplaced.append(name)
-        if fnmatch.fnmatch(component["master"], "sg13g2_fill_*"):
+        if fnmatch.fnmatch(component["master"], "sg13g2_fill_*") or fnmatch.fnmatch(component["master"], "sg13g2_decap_*"):
             continue
         width, height = macros[component["master"]]["size"]
         placed_area += width * height
@@ -400,11 +400,15 @@ def check_utilization(layout, settings, macros, site_height, netlist, report):
     tolerance = setting(settings, "utilization_tol", float)
     utilization = netlist_area(netlist, settings, macros) / rows_area
     detail = (f"{utilization:.4f} of {rows_area:.0f} um2 of rows for the netlist with scan flops "
-              f"(target {target} +/- {tolerance}), {placed_area / rows_area:.4f} as placed without fill")
+              f"(target {target} +/- {tolerance}), {placed_area / rows_area:.4f} as placed without fill or decaps")
     if abs(utilization - target) > tolerance:
         report.fail("utilization", detail)
     else:
         report.good("utilization", detail)
+    if later_netlist:
+        later = netlist_area(later_netlist, settings, macros) / rows_area
+        report.note("utilization", f"{later:.4f} of the rows for {later_netlist}, on the outline "
+                                   f"sized for the netlist above")
 
 
 def pin_side(shape, layout, notch):
@@ -592,12 +596,16 @@ class Report:
         self.failed = True
         print(f"FAIL  {name:20s} {detail}")
 
+    def note(self, name, detail):
+        print(f"NOTE  {name:20s} {detail}")
+
 
 def main():
     parser = argparse.ArgumentParser(description="Check a placed DEF against the floorplan and scan targets.")
     parser.add_argument("def_file")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl"))
     parser.add_argument("--netlist", help="synthesized netlist, by default the one that the settings name")
+    parser.add_argument("--later-netlist", help="netlist of a later change on the same outline, reported only")
     arguments = parser.parse_args()
 
     report = Report()
@@ -609,7 +617,7 @@ def main():
             if component["master"] not in macros:
                 raise CheckError(f"master {component['master']} not in the LEF files")
         netlist = arguments.netlist or setting(settings, "netlist")
-        check_utilization(layout, settings, macros, site_height, netlist, report)
+        check_utilization(layout, settings, macros, site_height, netlist, report, arguments.later_netlist)
         check_notch(layout, settings, macros, layers, site_height, report)
         check_halos(layout, settings, macros, site_height, report)
         check_srams(layout, settings, macros, report)
