@@ -24,6 +24,13 @@ Verilator on the RTL and on both netlists, measures coverage and draws
 mutants. ``make sim-bench CASE=name`` runs a case in the four-state
 simulator.
 
+The tables below describe release 1.1. Its bench, generator and cases are
+those of release 1.0 with the patches of ``eco/`` applied (``make
+eco-source`` writes them to ``build/eco/src``), and the ECO's sign-off
+configuration (``signoff/eco/combiner_equalizer.toml``) runs them. The
+sources in ``tb/`` and ``tests/`` stay those of release 1.0, which its own
+sign-off runs.
+
 2 Runs of the bench
 ===================
 
@@ -397,9 +404,7 @@ that each release loads.
 9 Coverage and mutants
 ======================
 
-The figures of release 1.1 were measured by the sign-off command with the
-design, bench, coverage and mutant checks, run on the 1.1 sources of the
-worktree. They are compared with release 1.0 in the table below.
+The figures of release 1.1 were measured by the ECO's sign-off, run R19. They are compared with release 1.0 in the table below.
 
 ==============================  ============  ==========================
 Figure                          Release 1.0   Release 1.1

@@ -180,6 +180,46 @@ decided something.
      - 0
      - as R13
      - ``05_closure.rst``
+   * - R16
+     - 6ed8e1e, empty build folder
+     - ``make signoff``, SIGNOFF PASS, the same GDS
+     - +0.349
+     - 0.00
+     - +0.165, fast corner
+     - as R13
+     - 0
+     - as R13
+     - ``06_release_1_1.rst``
+   * - R17
+     - ECO of the 1.1 patches on R13, first stages
+     - ECO sign-off, failed clocks, electrical, frozen
+     - +0.346
+     - 0.00
+     - +0.127, fast corner
+     - 0
+     - 0
+     - 661,396 um2 of cells, 4,132 added, 2,002 removed
+     - ``06_release_1_1.rst``
+   * - R18
+     - ECO, leaves after legalization, post-route repair
+     - ECO sign-off, all but the record
+     - +0.334
+     - 0.00
+     - +0.146, fast corner
+     - 0
+     - 0
+     - 662,113 um2, 4,225 added, 2,002 removed
+     - ``06_release_1_1.rst``
+   * - R19
+     - 12119bd, ECO with clock branches at leaf depth
+     - ECO sign-off, SIGNOFF PASS with ``--record``
+     - +0.337
+     - 0.00
+     - +0.146, fast corner
+     - 0
+     - 0
+     - 661,986 um2, 4,224 added, 2,002 removed
+     - ``06_release_1_1.rst``
 
 WNS of a synthesis is its own estimate of the layout, not a timing report.
 Overflow at placement comes from a trial global route. Hold before the

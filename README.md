@@ -8,64 +8,107 @@ toward minimum normalized dispersion, and equalizes the sum with a
 decision-directed LMS equalizer for 16- to 1024-QAM. It is hardened on IHP
 SG13G2 at 133 MHz as one flat partition with four 256x32 two-port SRAMs, and
 handed to the modem top as GDS, LEF, Liberty, netlist, SPEF and SDC.
+Release 1.1 corrects three functional defects of release 1.0 as an ECO on
+the routed 1.0 layout.
 
-![Final layout: SRAM column in the west, the empty notch in the north-east](doc/layout.png)
+![Layout of release 1.0: SRAM column in the west, the empty notch in the north-east](doc/layout.png)
 
 ## Targets and results
 
 The table below gives each target of the specification against the
-measured figure and the run that made it (`runs/runs.rst`). Run R13 is the
-layout of the RTL at commit `dcc1add` at the fixed outline, with the
-constraints and flow of commit `ed5a2c7`, and its whole sign-off gave
-SIGNOFF PASS with the figures recorded in `runs/signoff.csv`.
+measured figure of release 1.1 and the run that made it (`runs/runs.rst`),
+with release 1.0 beside it. Run R19 is the ECO of release 1.1 on the 1.0
+layout R13, with the sources, flow and configuration of commit `12119bd`;
+its whole sign-off gave SIGNOFF PASS with the figures recorded in
+`runs/signoff.csv`.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | 1.1 (R19) | 1.0 (R13) |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 7.5 ns | setup slack +0.349 ns | R13 |
-| Hold, slow and fast corners, 50 ps uncertainty | no violation | +0.165 ns (fast), +0.453 ns (slow) | R13 |
-| Scan shift mode | 25 MHz | setup slack +21.4 ns, hold +0.165 ns | R13 |
-| Throughput at full input rate | at least 66.5 Mbaud | 66.67 Mbaud | R13, bench `workload` |
-| Bit-exact to the model with random valid gaps | every symbol | every symbol | R13, bench `gaps` |
-| Standard cells | about 32,000 planned, 64,000 at most | 37,001 synthesized, 44,101 placed | R13 |
-| Outline | L, 1.6:1 box, notch 40% x 45%; die at most 1,880,000 um2 | die 1,730.40 x 1,084.86 um, 1,877,242 um2, notch from (1,038.24, 597.24) um | R13 |
-| Starting utilization | 52% of the area left by SRAMs and halos | 52.4% at the floorplan, 60.0% as placed without fill | R13, `make flow-check-final` |
-| Scan | 8 chains within 10% | 8 chains of 474 to 475 flops, flushed | R13, `make scan-flush-final` |
-| Branch input and equalized output delay | 3.4 ns and 2.6 ns | met, within the slack above | R13 |
-| Port-register skew | 2% of the period or 300 ps | 0.040 ns (core_clk), 0.007 ns (axi_clk) in func, 0.063 ns in shift | R13 |
-| Transition | 1.0 ns on every net (own design rule) | no pin over, one net within 20% | R13, `runs/stage_counts.rst` |
-| Static IR drop | 3% per rail | 0.068% (0.82 mV), fed only at the top's TopMetal2 strap crossings | R13 |
-| Power on the workload, typical corner | none | 59.3 mW | R13 |
-| DRC, LVS, antennas, routing | clean | clean; DRC also clean with the kit's extra rules | R13, `make drc-full` |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 7.5 ns | setup slack +0.337 ns | +0.349 ns |
+| Hold, slow and fast corners, 50 ps uncertainty | no violation | +0.146 ns (fast), +0.451 ns (slow) | +0.165 ns, +0.453 ns |
+| Scan shift mode | 25 MHz | setup slack +21.4 ns, hold +0.146 ns | +21.4 ns, +0.165 ns |
+| Throughput at full input rate | at least 66.5 Mbaud | 66.67 Mbaud, bench `workload` | 66.67 Mbaud |
+| Bit-exact to the model with random valid gaps | every symbol | every symbol, bench `gaps` | every symbol |
+| Diversity delay step of 1/256 sample across a whole sample | no output disturbed beyond the interpolation error | within 89.28 LSB of the ideal, bench `delays` | 1,849 LSB off |
+| Standard cells | about 32,000 planned, 64,000 at most | 37,801 synthesized, 46,323 placed | 37,001, 44,101 |
+| Outline | L, 1.6:1 box, notch 40% x 45%; die at most 1,880,000 um2 | unchanged: 1,730.40 x 1,084.86 um, 1,877,242 um2 | the same |
+| Starting utilization | 52% of the area left by SRAMs and halos | outline of 1.0 kept: 53.5% for the 1.1 netlist, 62.5% as placed without fill or decaps | 52.4% at the floorplan, 60.0% as placed |
+| Scan | 8 chains within 10% | 8 chains of 476 to 498 flops, flushed | 474 to 475 |
+| Port-register skew | 2% of the period or 300 ps | 0.030 ns (core_clk), 0.007 ns (axi_clk) in func, 0.075 ns in shift | 0.040, 0.007, 0.063 ns |
+| Transition | 1.0 ns on every net (own design rule) | no pin over | no pin over |
+| Static IR drop | 3% per rail | 0.068% (0.82 mV), fed only at the top's TopMetal2 strap crossings | 0.068% |
+| Power on the workload, typical corner | none | 66.3 mW | 59.3 mW |
+| DRC, LVS, antennas, routing | clean | clean, decaps included | clean |
+| ECO: 1.0 cells moved, added, removed | own goals: none, at most 4,500, at most 2,100 | 0, 4,224, 2,002 | -- |
 
-Pictures of the placement by unit with the worst setup path, and of the
-global-route congestion, are in `doc/layout_units.png` and
-`doc/layout_congestion.png`.
+The placement of the ECO, with its new cells, spare clusters, decaps and
+worst setup paths, is in `doc/layout_eco.png`. Pictures of the 1.0
+placement by unit and of its global-route congestion are in
+`doc/layout_units.png` and `doc/layout_congestion.png`.
 
 ## Status
 
-Closed: the specification (`doc/interface.rst`), the design plan
-(`doc/plan.rst`), the reference model, the RTL at EQ_TAPS = 4, the
+Closed: the specification (`doc/interface.rst`, release 1.1), the design
+plan (`doc/plan.rst`), the reference model, the RTL at EQ_TAPS = 4, the
 testbench with twelve runs and a test-mode bench, the constraints of both
-modes with a transition limit of 1.0 ns, the flow from RTL to GDS at the
-fixed outline, the hand-off views with the LEF and Liberty committed in
-`views/`, the hand-off notes (`doc/handoff.rst`) with a check of the views
-from a minimal top (`make handoff-check`), the broadcast table
-(`doc/broadcast_table.rst`), the whole sign-off (SIGNOFF PASS, R13) and
-release 1.0 (`--release`, R15).
-The review items of `doc/design_review.rst`, R1 to R24, each have their
-test or run.
+modes, the flow from RTL to GDS at the fixed outline, the ECO of release 1.1
+on the routed 1.0 database (`flow/eco_*.tcl`, sources as patches in
+`eco/`), the hand-off views of both releases with the LEF and Liberty
+committed in `views/` and `views/1.1/`, shift-mode SDCs and timing models
+for the top, the density reading of the block (`doc/handoff.rst`, section
+11), the hand-off notes with a check of the views from a minimal top, the
+whole sign-off of 1.0 (R13) and of the ECO (R19), and release 1.1
+(RELEASE_RUNS). The review items of `doc/design_review.rst`, R1 to R24, E1
+to E3 and ER1 to ER5, each have their test or run.
 
-RTL freeze: the RTL is frozen at `dcc1add` and did not change for the
-closure.
-
-The full DRC deck with the kit's extra rules ran on R09 and on the final
-layout R13, and found nothing.
+RTL freeze: the 1.0 RTL is frozen at `dcc1add` and unchanged. The 1.1 RTL
+is the 1.0 RTL with `eco/01_rtl.patch`.
 
 Open: the hand-off views have been read by the minimal top of
 `make handoff-check` only, not by the modem top. Three mutants survive
-with the reasons given in `doc/verification.rst`. The kit's density rules
-were not run, and the block carries no metal fill. The shift constraints
-are not resolved for the top.
+with the reasons given in `doc/verification.rst`. The block carries no
+metal fill, and every density window of the block lies below a minimum on
+some layer, which the top's fill must bring up. An overlap of both resets
+that begins at core edge R + 1 returns the settings to the reset values in
+1.1 rather than keeping them: keeping them would need the first stage of
+the core's reset synchronizer in the AXI domain (`doc/interface.rst`,
+section 8). The IR drop was computed at one strap pitch only, and the SRAM
+BIST is tied off.
+
+## Release 1.1
+
+Version 1.1 is the ECO R19 on the 1.0 layout, rebuilt and signed off from a
+clean checkout. The changes from 1.0 and their reasons are listed below.
+
+| Change | Reason |
+|---|---|
+| The interpolator takes its four points with the diversity delay in force for each sample. The diversity ring is split on address bit 0 across its two SRAMs and read twice a sample, and the history holds four points. | E1: a 1/256 step across a whole sample put one output 1,764 LSB off, and two for the reverse step. |
+| The control registers are loaded from the committed settings during an AXI reset, and the core loads the settings in force up to edge R + 2. | E2: after an AXI reset alone the next commit of one setting applied every reset value. ER3: an overlap from R + 1 cleared the settings behind the core's back. |
+| With steering off, a pending trial is kept or reverted by the usual rules, and no move follows. | E3: a worse trial weight stayed in use for good. |
+| Spare clusters (31, 1.06% of the cell area), decaps in the free sites, new flops stitched into the eight chains. | Later metal-only fixes, supply decoupling, full scan (ER4). |
+| Shift-mode SDC and timing model for the top at each corner, density reading in the hand-off notes. | Items left open at 1.0. |
+
+The ECO keeps the ports, pins, outline, SRAMs, every 1.0 cell that the fix
+keeps, TopMetal1 and TopVia1 and every supply shape, which the sign-off's
+frozen table and `make supply-shapes-check` show (ER5). Power rose by
+7 mW, 5 mW of it in the SRAMs, which the split ring reads twice as often.
+
+| Item | Value |
+|---|---|
+| Version | 1.1, tag `v1.1` |
+| Commit of the figures | RELEASE_COMMIT |
+| ECO sign-off | R19, `signoff run signoff/eco/combiner_equalizer.toml --record`: SIGNOFF PASS |
+| Clean rebuild | CLEAN_RUN |
+| Release run | RELEASE_RUN |
+| Rebuild command | `make signoff` (1.0, then the ECO) |
+
+The views of 1.1 are built into `build/eco/views/` and have the SHA-256
+sums below. The LEF and the four Liberty models are also committed in
+`views/1.1/`.
+
+| View | File | SHA-256 |
+|---|---|---|
+VIEW_ROWS
 
 ## Release 1.0
 
@@ -97,7 +140,9 @@ streamed with zero time stamps, so a rebuild gives the same bytes.
 | SDC for the top, slow | `combiner_equalizer_slow.sdc` | `c6b0621a2fc5488292e08e100fddc1645758cf4a8e1ea941fe877eaab097932c` |
 | SDC for the top, fast | `combiner_equalizer_fast.sdc` | `a4dac4ea5fea7a450fb061b79057554994d4fca7e46a15a6896a42ac37a536d0` |
 
-Closed and open items at the release are those of the status above.
+Closed and open items at release 1.0 were those of its status: the
+hand-off views read by the minimal top only, three mutant survivors, no
+density reading and no shift constraints for the top.
 
 ## Use
 
@@ -106,12 +151,16 @@ The test command, which continuous integration runs:
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-coverage, mutants), the flow through placement, the floorplan and scan
-check, the equivalence of the placed netlist with the RTL, and the early
-sign-off run. `make signoff` rebuilds everything from the RTL to the GDS and
-runs the whole sign-off and the project's own checks (scan flush, four-state
-simulation, floorplan, clock report, broadcast table, views and their check
-from a minimal top). Other targets are listed by `make help`.
+coverage, mutants) on the 1.0 sources and on the patched 1.1 sources, the
+flow through placement, the floorplan and scan check, the equivalence of
+the placed netlist with the RTL and of the 1.1 netlist with the 1.1 RTL,
+and the early sign-off run. `make signoff` rebuilds release 1.0 from the
+RTL to the GDS and runs its whole sign-off and the project's own checks
+(scan flush, four-state simulation, floorplan, clock report, broadcast
+table, views and their check from a minimal top), then does the same for
+the ECO of release 1.1, with its equivalence proofs, the supply-shape and
+pin comparisons with 1.0 and the shift-mode check of the views. Other
+targets are listed by `make help`.
 
 Required tools: the sign-off command `signoff`, which is the project's
 sign-off (only `SIGNOFF PASS` is signed off), Verilator, KLayout, OpenROAD,
@@ -123,15 +172,16 @@ platform from `$FLOW_HOME`.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog of the block, one module per file |
+| `rtl/` | SystemVerilog of the block, one module per file (release 1.0) |
+| `eco/` | release 1.1 changes to the RTL, model, bench and cases, as patches |
 | `model/` | bit-exact reference model in Python |
 | `tests/` | case generator and generated cases |
 | `tb/` | testbenches |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | layout scripts, one per stage, and their make rules |
 | `scripts/` | project checks |
-| `signoff/`, `designs/` | sign-off configuration and design description |
+| `signoff/`, `designs/` | sign-off configurations (1.0, and the ECO in `signoff/eco/`) and design descriptions |
 | `tools/` | tool commands, synthesis script, versions |
 | `doc/` | specification, plan, hand-off notes, design review, verification |
-| `views/` | committed LEF and Liberty views, generated |
+| `views/` | committed LEF and Liberty views of 1.0, and of 1.1 in `views/1.1/`, generated |
 | `runs/` | table of runs and their records |
