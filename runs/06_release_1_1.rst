@@ -1,10 +1,10 @@
 .. ==========================================================================
 .. 06_release_1_1.rst
-.. Release 1.1 as an ECO on the routed 1.0 database
+.. Release 1.1 as an ECO on the routed 1.0 database, runs R16 to R22
 .. ==========================================================================
 
 ================================================
-R16 to R21: release 1.1, a functional ECO on 1.0
+R16 to R22: release 1.1, a functional ECO on 1.0
 ================================================
 
 1 Runs
@@ -28,8 +28,11 @@ R18    the ECO with leaves chosen after legalization and a post-route
        repair: every check passed but the record
 R19    the ECO with new clock branches at the depth of the 1.0 leaves,
        recorded with ``--record``
-R20    ``make signoff`` from a clean checkout, 1.0 and the ECO
-R21    ``signoff run --release`` on the ECO's configuration
+R20    ``make signoff`` from a clean checkout: both sign-offs passed, the
+       ECO's floorplan check failed on the starting utilization
+R21    ``make signoff`` from a clean checkout of the release: SIGNOFF PASS
+       for 1.0 and the ECO, every step passed
+R22    ``signoff run --release`` on the ECO's configuration
 =====  ===================================================================
 
 2 Release 1.0 rebuilt
@@ -48,25 +51,25 @@ and both SDCs. The ECO starts from this database.
 Each new check was run on the 1.0 RTL with the bench's error limit raised,
 so that every check reports. The first failure of each is given below.
 
-======================  =====================================================
-Check                   First failure on 1.0
-======================  =====================================================
-E1, bound (``delays``)  symbol 100 of segment 1: (871, -1026) is 1849.31 LSB
-                        from the ideal (-978.31, -1017.38), bound 89.31 LSB;
-                        25 symbols out of bound
-E1, bit-exact           symbol 276 of segment 0: expected (271, 110), got
-(``delays``)            (272, 110)
-E1, jump                symbol 483 of segment 1: expected (-109, -400), got
-(``core_reset_fill``)   (-405, -14)
-E2                      op 16: read of 0x00c gave 0x00000000, expected
-(``axi_reset_settings``) 0x0000000b; symbol 502 of segment 0: expected
-                        (-452, 910), got (-429, 919)
-ER3, overlap from       symbol 1 of segment 6: expected (101, -254), got
-R + 1                   (26, -55); 164 symbols of segment 6 differ
-E3 (``steer_off``)      op 57: read of 0x114 gave 0x00800400, expected
-                        0x00000400; symbol 2118 of segment 1: expected
-                        (735, -595), got (862, -400)
-======================  =====================================================
+==========================  =====================================================
+Check                       First failure on 1.0
+==========================  =====================================================
+E1, bound (``delays``)      symbol 100 of segment 1: (871, -1026) is 1849.31 LSB
+                            from the ideal (-978.31, -1017.38), bound 89.31 LSB;
+                            25 symbols out of bound
+E1, bit-exact (``delays``)  symbol 276 of segment 0: expected (271, 110), got
+                            (272, 110)
+E1, jump                    symbol 483 of segment 1: expected (-109, -400), got
+(``core_reset_fill``)       (-405, -14)
+E2                          op 16: read of 0x00c gave 0x00000000, expected
+(``axi_reset_settings``)    0x0000000b; symbol 502 of segment 0: expected
+                            (-452, 910), got (-429, 919)
+ER3, overlap from R + 1     symbol 1 of segment 6: expected (101, -254), got
+(``axi_reset_settings``)    (26, -55); 164 symbols of segment 6 differ
+E3 (``steer_off``)          op 57: read of 0x114 gave 0x00800400, expected
+                            0x00000400; symbol 2118 of segment 1: expected
+                            (735, -595), got (862, -400)
+==========================  =====================================================
 
 A few parts of the new checks pass on 1.0 as well, and are listed in the
 verification notes (section 8): a 1/256 rise whose one wrong output falls
@@ -215,3 +218,73 @@ must::
 ``make eco-pins-check`` found the 204 pins of the 1.1 LEF equal to those
 of 1.0, and ``make eco-pins-check-bad`` saw a pin moved by one track fail
 it.
+
+9 Extra rules and density
+=========================
+
+``make eco-drc-full`` ran the sign-off's DRC on the R19 layout with the
+kit's extra rules, from a copy of the ECO's configuration without
+``extra_rules = false``. It took 19 min 38 s and found no marker::
+
+   PASS  drc          3 of 3 items passed, 1178 s
+   note: density was not checked
+
+``make eco-density-table`` ran the kit's density deck on the R19 GDS, once
+with its limits (361 s) and once as a survey of every window (470 s), on
+4 threads, and wrote the tables of the hand-off notes (section 11). The
+decaps raised Activ from 29.4% to 31.3% and Metal1 from 24.9% to 29.8% of
+the chip area. Every one of the eight 800 um windows still lies below a
+minimum on at least one layer, which the top's fill must bring up, and no
+window or layer exceeds a maximum.
+
+10 Clean checkout and release
+=============================
+
+R20 ran ``make signoff`` on a clean checkout of ``12119bd`` with an empty
+home folder, in 22 min 11 s. Both sign-offs gave SIGNOFF PASS, the 1.0
+one with its record (16 of 16) and the ECO's with the record of R19, and
+21 of the 22 steps passed. The ECO's floorplan check failed::
+
+   FAIL  utilization  0.5351 of 1059013 um2 of rows for the netlist with scan
+         flops (target 0.52 +/- 0.01), 0.8605 as placed without fill
+
+It held the 1.1 netlist to the starting utilization for which the 1.0
+outline was sized, and counted the decaps as placed cells. The outline was
+sized for the 1.0 netlist (52.4%) and the ECO keeps it, so the check of the
+ECO now takes that netlist and prints the 1.1 figure beside it, and the
+placed figure leaves out decaps as it leaves out fill (``2ee9584``).
+
+R21 repeated ``make signoff`` on a clean checkout of ``135f592`` in
+25 min 3 s and passed all 23 steps: the nine of 1.0 and the fourteen of the
+ECO, among them both equivalence proofs, the scan flush, the four-state
+run, the supply-shape and pin comparisons and the shift-mode check of the
+views::
+
+   SIGNOFF PASS combiner_equalizer: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS combiner_equalizer-eco: 32 passed; not applicable: levels, faults
+   23 passed, 0 failed
+
+The GDS of 1.0 (``06f304ae...``) and of 1.1 (``906c0914...``) and every
+view of both came out with the bytes of the runs before. R22 ran ``signoff
+run signoff/eco/combiner_equalizer.toml --release`` on the same checkout
+and gave SIGNOFF PASS with nothing open (rebuilt 5 of 5, record 16 of 16),
+in 11 min 41 s. Continuous integration (``.ci/run``) passed from a clean
+clone of ``135f592`` without the project's neighbours, in 5 min 26 s, with
+the function checks of both releases and the equivalence of the 1.1
+netlist to the 1.1 RTL.
+
+11 Not checked
+==============
+
+The spares have not been used in a fix, so no metal-only change has been
+routed to them. The antenna room that the route stage keeps beside
+rerouted nets was tried with forced violations (11 of 14 diodes placed),
+not met in a real run, since no antenna violation remained after routing.
+The overlap of both resets from edge R + 1 does not keep the settings as
+the plan of the fix asked: the core takes the reset values instead
+(design review, ER3), because keeping them needs the first stage of the
+core's reset synchronizer in the AXI domain. A clear of the committed
+settings at the last AXI edge of an AXI reset, where the control registers
+load the old committed value, is not exercised by a case. The mutant draw
+placed no mutant on ``u_input.load_committed``, whose extra load was shown
+to matter by an RTL copy without it, which fails ``axi_reset_settings``.

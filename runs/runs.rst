@@ -220,6 +220,36 @@ decided something.
      - 0
      - 661,986 um2, 4,224 added, 2,002 removed
      - ``06_release_1_1.rst``
+   * - R20
+     - 12119bd, clean checkout
+     - ``make signoff``, SIGNOFF PASS for both, ECO floorplan check failed
+     - +0.337
+     - 0.00
+     - +0.146, fast corner
+     - 0
+     - 0
+     - as R19
+     - ``06_release_1_1.rst``
+   * - R21
+     - 135f592, clean checkout
+     - ``make signoff``, SIGNOFF PASS for both, 23 of 23 steps
+     - +0.337
+     - 0.00
+     - +0.146, fast corner
+     - 0
+     - 0
+     - as R19
+     - ``06_release_1_1.rst``
+   * - R22
+     - 135f592, clean checkout
+     - ``signoff run --release`` of the ECO, SIGNOFF PASS
+     - +0.337
+     - 0.00
+     - +0.146, fast corner
+     - 0
+     - 0
+     - as R19
+     - ``06_release_1_1.rst``
 
 WNS of a synthesis is its own estimate of the layout, not a timing report.
 Overflow at placement comes from a trial global route. Hold before the

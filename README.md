@@ -58,7 +58,7 @@ committed in `views/` and `views/1.1/`, shift-mode SDCs and timing models
 for the top, the density reading of the block (`doc/handoff.rst`, section
 11), the hand-off notes with a check of the views from a minimal top, the
 whole sign-off of 1.0 (R13) and of the ECO (R19), and release 1.1
-(RELEASE_RUNS). The review items of `doc/design_review.rst`, R1 to R24, E1
+(R21 and R22). The review items of `doc/design_review.rst`, R1 to R24, E1
 to E3 and ER1 to ER5, each have their test or run.
 
 RTL freeze: the 1.0 RTL is frozen at `dcc1add` and unchanged. The 1.1 RTL
@@ -96,10 +96,11 @@ frozen table and `make supply-shapes-check` show (ER5). Power rose by
 | Item | Value |
 |---|---|
 | Version | 1.1, tag `v1.1` |
-| Commit of the figures | RELEASE_COMMIT |
+| Commit of the figures | `12119bd` (R19); later commits change the step list, checks and documents, and R21 rebuilt the same GDS from `135f592` |
 | ECO sign-off | R19, `signoff run signoff/eco/combiner_equalizer.toml --record`: SIGNOFF PASS |
-| Clean rebuild | CLEAN_RUN |
-| Release run | RELEASE_RUN |
+| Clean rebuild | R21, `make signoff` on a clean checkout of `135f592` in 25 min 3 s: SIGNOFF PASS for 1.0 and for the ECO, 23 of 23 steps passed, records and rebuilt views equal |
+| Release run | R22, `signoff run signoff/eco/combiner_equalizer.toml --release` on the same checkout: SIGNOFF PASS (32 checks) |
+| Full DRC deck | `make eco-drc-full` on R19: no marker, with the kit's extra rules, in 19 min 38 s |
 | Rebuild command | `make signoff` (1.0, then the ECO) |
 
 The views of 1.1 are built into `build/eco/views/` and have the SHA-256
@@ -108,7 +109,20 @@ sums below. The LEF and the four Liberty models are also committed in
 
 | View | File | SHA-256 |
 |---|---|---|
-VIEW_ROWS
+| GDS | `combiner_equalizer.gds` | `906c091431d9e19fdb6a5a83836c6d588351db110deb4ebc50cec3b231b5a05f` |
+| LEF | `combiner_equalizer.lef` | `ddebb26178b2a4f6e8a2873b4e8064b778b302341973f4449a4492050b70660c` |
+| Liberty, slow | `combiner_equalizer_slow.lib` | `808936fd6540d12b6785dd758e7f309aa03d4c47906cbc77baa22a3700f681d0` |
+| Liberty, fast | `combiner_equalizer_fast.lib` | `a81525f43d59748296c5aae041602d15d6774616927818142870aa87bb74500e` |
+| Liberty, shift mode, slow | `combiner_equalizer_shift_slow.lib` | `be5b4bd59b3d9255c1f488fad35ef79dc60a5d623f9f489f69bc472092cab62d` |
+| Liberty, shift mode, fast | `combiner_equalizer_shift_fast.lib` | `4ca21d978f8a1ec650b3beef998fd0ef45c139b4f5846736681539e2eed0d6bb` |
+| Netlist | `combiner_equalizer.v` | `49402dda4867a94716020352ec0d63cb3df26a7ae5d25a95894425bce2db11b0` |
+| SPEF | `combiner_equalizer.spef` | `54e61f31b4e45fa7182ae4632c9a8791699f471b06947ad410d8b3ae5b0cd608` |
+| SDC for the top, slow | `combiner_equalizer_slow.sdc` | `ff7003c7386b7f471397f14987bb35ffcb782afaaeddc414ec115d4343b03c99` |
+| SDC for the top, fast | `combiner_equalizer_fast.sdc` | `83b5534b7980a6fe34d7f897ad2021408199d20260ab9e2f953aacf6ecf7b9ad` |
+| SDC for the top, shift mode, slow | `combiner_equalizer_shift_slow.sdc` | `ddd1b65d2acf90f2b49c74e59f53beaee4d798590182a95812f777f7332d2eaa` |
+| SDC for the top, shift mode, fast | `combiner_equalizer_shift_fast.sdc` | `84b108227993454b1a0161f30b5ffd699c39785df71f6ec0a61bdcd6991ddf33` |
+
+The 1.0 views rebuilt by R21 have the sums of the 1.0 section below.
 
 ## Release 1.0
 
