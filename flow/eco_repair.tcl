@@ -4,14 +4,11 @@
 # ==========================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 
 load_stage_corners spares 1 1
 
 set block [ord::get_db_block]
-
-proc changed {object} {
-  return [expr {[odb::dbBoolProperty_find $object eco_new] ne "NULL"}]
-}
 
 # The nets that the patch marked, every net without wires, and every net
 # on a cell that is new or has such a net. Spare cells and the scan chains
@@ -112,43 +109,9 @@ report_scenes eco_repair_before
 # What repair may change
 # --------------------------------------------------------------------------
 
-# Repair works on the new cells and the nets that the patch changed. Every
-# other cell and net is dont_touch and every other cell is locked, so the
-# start layout keeps its cells, sizes and places. Clock nets stay as they are.
-set status  {}
-set places  {}
-set masters {}
-set held_insts {}
-set held_nets  {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  dict set status $name [$inst getPlacementStatus]
-  dict set places $name [$inst getLocation]
-  if {[changed $inst]} {
-    dict set masters $name [[$inst getMaster] getName]
-    continue
-  }
-  if {[$inst getPlacementStatus] ne "NONE"} {
-    $inst setPlacementStatus LOCKED
-  }
-  if {![$inst isDoNotTouch]} {
-    lappend held_insts $inst
-    $inst setDoNotTouch 1
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[dict exists $changed_nets [$net getName]] && [$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  if {![$net isDoNotTouch]} {
-    lappend held_nets $net
-    $net setDoNotTouch 1
-  }
-}
-puts "eco repair: [dict size $masters] cells may change, [llength $held_insts] cells and [llength $held_nets] nets are held"
+# Repair works on the new cells and the nets that the patch changed.
+hold_start_layout $block $changed_nets
+puts "eco repair: [dict size $held_masters] cells may change, [llength $held_insts] cells and [llength $held_nets] nets are held"
 
 # --------------------------------------------------------------------------
 # Repair
@@ -168,30 +131,8 @@ check_placement -verbose
 # Restore
 # --------------------------------------------------------------------------
 
-foreach inst $held_insts {
-  $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
-
-set added   0
-set resized 0
-set moved   0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $status $name]} {
-    $inst setPlacementStatus [dict get $status $name]
-    if {![dict exists $masters $name] && [dict get $places $name] ne [$inst getLocation]} {
-      incr moved
-    }
-    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      incr resized
-    }
-    continue
-  }
-  odb::dbBoolProperty_create $inst eco_new 1
-  incr added
+lassign [release_start_layout $block] added resized moved added_insts
+foreach inst $added_insts {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![changed $net]} {

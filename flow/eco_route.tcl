@@ -329,10 +329,6 @@ route_changed
 # on the extracted wires, on what the ECO changed alone: the new cells may
 # be resized and moved, the changed nets buffered, and every other cell and
 # net is held, with every other cell locked. Clock nets stay as they are.
-proc changed {object} {
-  return [expr {[odb::dbBoolProperty_find $object eco_new] ne "NULL"}]
-}
-
 set changed_nets [dict create]
 foreach net $rewired {
   dict set changed_nets [$net getName] 1
@@ -349,42 +345,15 @@ report_modes eco_route_before
 # The decaps give their sites back to the new buffers and come again after.
 puts "eco: [remove_decaps] decaps removed"
 
-set status     {}
-set places     {}
-set masters    {}
-set held_insts {}
-set held_nets  {}
-set pins       {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  dict set status $name [$inst getPlacementStatus]
-  dict set places $name [$inst getLocation]
-  if {[changed $inst]} {
-    dict set masters $name [[$inst getMaster] getName]
-    continue
-  }
-  if {[$inst getPlacementStatus] ne "NONE"} {
-    $inst setPlacementStatus LOCKED
-  }
-  if {![$inst isDoNotTouch]} {
-    lappend held_insts $inst
-    $inst setDoNotTouch 1
-  }
-}
+hold_start_layout $block $changed_nets
+set pins {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   dict set pins [$net getName] [net_pins $net]
-  if {[dict exists $changed_nets [$net getName]] && [$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  if {![$net isDoNotTouch]} {
-    lappend held_nets $net
-    $net setDoNotTouch 1
-  }
 }
-puts "eco: [dict size $masters] cells may change, [llength $held_insts] cells and [llength $held_nets] nets are held"
+puts "eco: [dict size $held_masters] cells may change, [llength $held_insts] cells and [llength $held_nets] nets are held"
 
 global_route -start_incremental
 
@@ -411,31 +380,7 @@ repair_design -slew_margin $design_margin -cap_margin $design_margin
 detailed_placement
 check_placement -verbose
 
-foreach inst $held_insts {
-  $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
-
-set added   0
-set resized 0
-set moved   0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $status $name]} {
-    $inst setPlacementStatus [dict get $status $name]
-    if {![dict exists $masters $name] && [dict get $places $name] ne [$inst getLocation]} {
-      incr moved
-    }
-    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      incr resized
-    }
-    continue
-  }
-  odb::dbBoolProperty_create $inst eco_new 1
-  incr added
-}
+lassign [release_start_layout $block] added resized moved
 puts "eco: repair on the routed wires added $added cells and resized $resized"
 if {$moved > 0} {
   error "$moved held cells moved"
