@@ -18,6 +18,24 @@ GDS. The changes of 1.1 to those folders are kept here as patches, and
 the ECO stages of the layout and the ECO's sign-off read that copy, as
 ``designs/combiner_equalizer_eco.json`` lists it.
 
+The patches of release 1.1 are listed below.
+
+=====================  ==========================================================
+Patch                  Content
+=====================  ==========================================================
+``01_rtl.patch``       the diversity delay line (new ``diversity_delay_line.sv``,
+                       split on address bit 0 and read twice a sample), the
+                       interpolator's fourth history register, the control
+                       registers loaded from the committed settings during an AXI
+                       reset, the settings in force loaded up to edge R + 2, and
+                       the steering controller's decision with steering off
+``02_model.patch``     the same behaviour in the reference model
+``03_tests.patch``     the bench's check against an ideal value and bound and its
+                       ``+cases=`` folder, the generator's new case parts, and the
+                       regenerated cases ``delays``, ``steer_off``,
+                       ``axi_reset_settings`` and ``core_reset_fill``
+=====================  ==========================================================
+
 2 Making a patch
 ================
 

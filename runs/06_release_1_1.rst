@@ -1,10 +1,10 @@
 .. ==========================================================================
 .. 06_release_1_1.rst
-.. Release 1.1 as an ECO on the routed 1.0 database, runs R16 to R22
+.. Release 1.1 as an ECO on the routed 1.0 database, runs R16 to R24
 .. ==========================================================================
 
 ================================================
-R16 to R22: release 1.1, a functional ECO on 1.0
+R16 to R24: release 1.1, a functional ECO on 1.0
 ================================================
 
 1 Runs
@@ -33,6 +33,9 @@ R20    ``make signoff`` from a clean checkout: both sign-offs passed, the
 R21    ``make signoff`` from a clean checkout of the release: SIGNOFF PASS
        for 1.0 and the ECO, every step passed
 R22    ``signoff run --release`` on the ECO's configuration
+R23    ``make signoff`` from a clean checkout of the final commit, after
+       the ECO stages shared their hold and release procedures
+R24    ``signoff run --release`` on that checkout
 =====  ===================================================================
 
 2 Release 1.0 rebuilt
@@ -272,6 +275,14 @@ in 11 min 41 s. Continuous integration (``.ci/run``) passed from a clean
 clone of ``135f592`` without the project's neighbours, in 5 min 26 s, with
 the function checks of both releases and the equivalence of the 1.1
 netlist to the 1.1 RTL.
+
+The repair and route stages then took their common hold and release of
+the 1.0 layout from one pair of procedures (``2de9724``), and the ECO's DEF
+and GDS came out with the same bytes. R23 repeated ``make signoff`` on a
+clean checkout of that commit in 25 min 44 s: SIGNOFF PASS for both, all
+23 steps passed, both GDS unchanged. R24, ``signoff run --release`` on the
+same checkout, gave SIGNOFF PASS (32 checks) in 11 min 30 s, and
+continuous integration passed from a clean clone in 5 min 15 s.
 
 11 Not checked
 ==============

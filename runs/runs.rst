@@ -250,6 +250,26 @@ decided something.
      - 0
      - as R19
      - ``06_release_1_1.rst``
+   * - R23
+     - 2de9724, clean checkout
+     - ``make signoff``, SIGNOFF PASS for both, 23 of 23 steps
+     - +0.337
+     - 0.00
+     - +0.146, fast corner
+     - 0
+     - 0
+     - as R19
+     - ``06_release_1_1.rst``
+   * - R24
+     - 2de9724, clean checkout
+     - ``signoff run --release`` of the ECO, SIGNOFF PASS
+     - +0.337
+     - 0.00
+     - +0.146, fast corner
+     - 0
+     - 0
+     - as R19
+     - ``06_release_1_1.rst``
 
 WNS of a synthesis is its own estimate of the layout, not a timing report.
 Overflow at placement comes from a trial global route. Hold before the

@@ -58,7 +58,7 @@ committed in `views/` and `views/1.1/`, shift-mode SDCs and timing models
 for the top, the density reading of the block (`doc/handoff.rst`, section
 11), the hand-off notes with a check of the views from a minimal top, the
 whole sign-off of 1.0 (R13) and of the ECO (R19), and release 1.1
-(R21 and R22). The review items of `doc/design_review.rst`, R1 to R24, E1
+(R23 and R24). The review items of `doc/design_review.rst`, R1 to R24, E1
 to E3 and ER1 to ER5, each have their test or run.
 
 RTL freeze: the 1.0 RTL is frozen at `dcc1add` and unchanged. The 1.1 RTL
@@ -96,10 +96,10 @@ frozen table and `make supply-shapes-check` show (ER5). Power rose by
 | Item | Value |
 |---|---|
 | Version | 1.1, tag `v1.1` |
-| Commit of the figures | `12119bd` (R19); later commits change the step list, checks and documents, and R21 rebuilt the same GDS from `135f592` |
+| Commit of the figures | `12119bd` (R19); later commits change the step list, checks, scripts' form and documents, and rebuild the same GDS (R21 from `135f592`, R23 from `2de9724`) |
 | ECO sign-off | R19, `signoff run signoff/eco/combiner_equalizer.toml --record`: SIGNOFF PASS |
-| Clean rebuild | R21, `make signoff` on a clean checkout of `135f592` in 25 min 3 s: SIGNOFF PASS for 1.0 and for the ECO, 23 of 23 steps passed, records and rebuilt views equal |
-| Release run | R22, `signoff run signoff/eco/combiner_equalizer.toml --release` on the same checkout: SIGNOFF PASS (32 checks) |
+| Clean rebuild | R23, `make signoff` on a clean checkout of `2de9724` in 25 min 44 s: SIGNOFF PASS for 1.0 and for the ECO, 23 of 23 steps passed, records and rebuilt views equal (R21 on `135f592` likewise) |
+| Release run | R24, `signoff run signoff/eco/combiner_equalizer.toml --release` on the same checkout: SIGNOFF PASS (32 checks), as R22 on `135f592` |
 | Full DRC deck | `make eco-drc-full` on R19: no marker, with the kit's extra rules, in 19 min 38 s |
 | Rebuild command | `make signoff` (1.0, then the ECO) |
 
