@@ -59,6 +59,7 @@ synth: $(SYNTH_NETLIST)
 -include flow/pictures.mk
 -include flow/counts.mk
 -include flow/density.mk
+include flow/power.mk
 include flow/eco.mk
 
 # --------------------------------------------------------------------------
