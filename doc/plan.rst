@@ -734,3 +734,54 @@ Each spare cluster holds a two-input NAND, NOR and exclusive OR, an
 inverter, a buffer, a two-input multiplexer and a scan flop with reset,
 with their inputs tied and outputs open, so that a later fix can be made in
 metal alone. The clusters take about 1% of the cell area.
+
+9 Release 1.2
+=============
+
+Release 1.2 lowers the block's power with the function of 1.1 unchanged,
+bit for bit, in the outline, pins, pin order, SRAM places, power grid and
+strap feed points of 1.1, so that the top can take it in place of 1.1. The
+target is at most 57.0 mW on the sign-off's workload at the typical corner
+(1.1: 66.3 mW in R19, 1.0: 59.3 mW). The power is counted from activity
+without cell delays, so glitches are not included.
+
+The power of 1.1 was read first (``runs/07_power_reading.rst``): by group,
+by unit, and for the registers by how often they load on the workload.
+Each change below is made at a cause that the reading shows.
+
+====  ==========================================================  ==============================================
+No.   Cause                                                       Change
+====  ==========================================================  ==============================================
+P1    The split diversity ring reads its older word at every      The older read is enabled only on a step whose
+      sample, although the interpolator uses it only after a      delay falls or jumps, from the comparison that
+      fall or a jump of the bulk delay.                           selects the points.
+P2    The settings chains that travel with the samples shift      Each chain is clocked only while a change is in
+      equal values at every step.                                 flight in it, several changes included.
+P3    Registers that load rarely are clocked at every edge.       They are gated on their load condition, the
+                                                                  reload in an AXI reset and the clear of both
+                                                                  resets included.
+P4    Logic whose result is taken on a rare enable.               Operands held where the reading shows power.
+P5    Clock buffers behind a gate toggle unless the gate sits     Each new gate drives its own branch from the
+      above them.                                                 root, its enable timed, its test enable on
+                                                                  ``scan_en``.
+====  ==========================================================  ==============================================
+
+No operand isolation is placed on the equalizer's shared multipliers, on
+the detector's per-block arithmetic or on the equalizer's error path. Each
+shared multiplier takes the odd-phase tap on a symbol's first sample and
+the even-phase tap on its second, the per-block arithmetic runs 256 times
+in each window, and the error path closes with 0.7 ns to spare at the slow
+corner.
+
+Release 1.2 is built from its RTL through the whole flow, not as an ECO,
+because gating moves the clock of many registers. Its RTL is
+``rtl/release_1_2/`` for the files that differ from 1.0, with the others
+from ``rtl/``, and its testbench is the locked 1.1 bench
+(``tb/release_1_1/``) with every case. The gates and read enables are
+tested by a bench of their own beside it. The floorplan, grid and pin
+scripts are those of 1.0, the spare clusters and decaps go in as in 1.1,
+and project checks compare the 1.2 pins and supply feed points with 1.1's.
+The top resolves its port budgets from the block's mean clock arrival, so
+each clock's mean arrival at each corner must stay within 50 ps of 1.1's,
+and the hand-off notes list every timing-model arc that moves by more than
+20 ps.
