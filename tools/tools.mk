@@ -52,6 +52,7 @@ SYNTHESIS_SETTINGS = $(SYNTHESIS) $(SYNTHESIS_THREADS) | $(SYNTHESIS_VERSION)
 include tools/equivalence.mk
 include tools/simulate.mk
 include tools/scan.mk
+include tools/gating_bench.mk
 
 # --------------------------------------------------------------------------
 # Layout log check
