@@ -14,7 +14,6 @@ module axi_regs
   input  logic                  axi_rst_n,
   input  logic                  core_rst_n,
   input  logic                  core_in_reset,
-  input  logic                  scan_en,
 
   // write channels
   input  logic                  s_axi_awvalid,
@@ -105,8 +104,6 @@ module axi_regs
   logic [11:0] held_data;
   logic [1:0]  held_strobe;
   logic        write_slverr;
-  logic        address_clk;
-  logic        data_clk;
 
   logic        address_handshake;
   logic        data_handshake;
@@ -123,10 +120,6 @@ module axi_regs
   logic        write_error;
   logic        write_accepted;
   logic        clear_settings;
-  logic        control_load;
-  logic        committed_load;
-  logic        control_clk;
-  logic        committed_clk;
   settings_t   control;
 
   assign address_handshake = s_axi_awvalid & s_axi_awready;
@@ -162,38 +155,21 @@ module axi_regs
 
   assign s_axi_bresp = {write_slverr, 1'b0};
 
-  // hold gates
-  clock_gate u_address_gate (
-    .clk         (axi_clk),
-    .enable      (address_handshake),
-    .test_enable (scan_en),
-    .gated_clk   (address_clk)
-  );
-
-  clock_gate u_data_gate (
-    .clk         (axi_clk),
-    .enable      (data_handshake),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
-
   // Channel that arrives first. Control fields use bits 11:0 alone, so only
   // those bits and their two strobes are held.
-  always_ff @(posedge address_clk or negedge axi_rst_n) begin
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       held_address <= '0;
+      held_data    <= '0;
+      held_strobe  <= '0;
     end else begin
-      held_address <= s_axi_awaddr[11:2];
-    end
-  end
-
-  always_ff @(posedge data_clk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
-      held_data   <= '0;
-      held_strobe <= '0;
-    end else begin
-      held_data   <= s_axi_wdata[11:0];
-      held_strobe <= s_axi_wstrb[1:0];
+      if (address_handshake) begin
+        held_address <= s_axi_awaddr[11:2];
+      end
+      if (data_handshake) begin
+        held_data   <= s_axi_wdata[11:0];
+        held_strobe <= s_axi_wstrb[1:0];
+      end
     end
   end
 
@@ -227,33 +203,15 @@ module axi_regs
   // Both domains in reset at once clear the settings
   assign clear_settings = !axi_rst_n && core_in_reset;
 
-  // settings gates
-  assign control_load   = !axi_rst_n || write_accepted;
-  assign committed_load = clear_settings || (write_accepted && write_commit);
-
-  clock_gate u_control_gate (
-    .clk         (axi_clk),
-    .enable      (control_load),
-    .test_enable (scan_en),
-    .gated_clk   (control_clk)
-  );
-
-  clock_gate u_committed_gate (
-    .clk         (axi_clk),
-    .enable      (committed_load),
-    .test_enable (scan_en),
-    .gated_clk   (committed_clk)
-  );
-
   // An AXI reset alone reloads the control registers from the committed
   // settings rather than clearing them, so they read back the settings in
   // force and the next commit changes only what was written since.
-  always_ff @(posedge control_clk) begin
+  always_ff @(posedge axi_clk) begin
     if (clear_settings) begin
       control <= CONTROL_RESET;
     end else if (!axi_rst_n) begin
       control <= committed;
-    end else begin
+    end else if (write_accepted) begin
       case (write_address)
         OFFSET_CTRL:       control.steer_en   <= (write_data[0]    & write_mask[0])    | (control.steer_en   & ~write_mask[0]);
         OFFSET_DELAY_MAIN: control.delay_main <= (write_data[8:0]  & write_mask[8:0])  | (control.delay_main & ~write_mask[8:0]);
@@ -272,10 +230,10 @@ module axi_regs
   // The committed settings have no reset of their own. They return to the
   // reset values only at an edge where both domains are in reset, so a
   // reset of one domain alone keeps the settings in force.
-  always_ff @(posedge committed_clk) begin
+  always_ff @(posedge axi_clk) begin
     if (clear_settings) begin
       committed <= CONTROL_RESET;
-    end else begin
+    end else if (write_accepted && write_commit) begin
       committed <= control;
     end
   end
@@ -304,7 +262,6 @@ module axi_regs
   logic        read_status;
   logic        read_error;
   logic        read_slverr;
-  logic        read_clk;
 
   assign read_handshake = s_axi_arvalid & s_axi_arready;
   assign rvalid_next    = read_handshake | (s_axi_rvalid & ~s_axi_rready);
@@ -354,26 +311,15 @@ module axi_regs
     if (!axi_rst_n) begin
       s_axi_arready <= 1'b0;
       s_axi_rvalid  <= 1'b0;
+      s_axi_rdata   <= '0;
+      read_slverr   <= 1'b0;
     end else begin
       s_axi_arready <= ~rvalid_next;
       s_axi_rvalid  <= rvalid_next;
-    end
-  end
-
-  clock_gate u_read_gate (
-    .clk         (axi_clk),
-    .enable      (read_handshake),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
-      s_axi_rdata <= '0;
-      read_slverr <= 1'b0;
-    end else begin
-      s_axi_rdata <= read_error ? 32'd0 : read_word;
-      read_slverr <= read_error;
+      if (read_handshake) begin
+        s_axi_rdata <= read_error ? 32'd0 : read_word;
+        read_slverr <= read_error;
+      end
     end
   end
 

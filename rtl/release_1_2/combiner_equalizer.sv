@@ -128,7 +128,6 @@ module combiner_equalizer
     .axi_rst_n        (axi_rst_n),
     .core_rst_n       (core_rst_n),
     .core_in_reset    (core_in_reset),
-    .scan_en          (scan_en),
     .s_axi_awvalid    (s_axi_awvalid),
     .s_axi_awready    (s_axi_awready),
     .s_axi_awaddr     (s_axi_awaddr),
