@@ -61,6 +61,8 @@ synth: $(SYNTH_NETLIST)
 -include flow/density.mk
 include flow/power.mk
 include flow/eco.mk
+include flow/release_1_2.mk
+include flow/release_1_2_handoff.mk
 
 # --------------------------------------------------------------------------
 # Equivalence
@@ -87,7 +89,7 @@ equiv: $(EQUIV_DIR)/equivalent
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_CHECKS      := lock,design,bench,coverage,mutants
 
-.PHONY: signoff-function signoff-function-eco signoff-early equiv-placed ci
+.PHONY: signoff-function signoff-function-eco signoff-function-1.2 signoff-early signoff-early-1.2 equiv-placed equiv-placed-1.2 ci
 
 # Each sign-off run gets a folder of its own, since a run empties it.
 signoff-function:
@@ -102,9 +104,19 @@ signoff-early: $(FLOW_DIR)/placed.def
 equiv-placed: $(FLOW_DIR)/placed.v
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/placed.v EQUIV_DIR=$(BUILD)/equiv_placed
 
+signoff-function-1.2: eco-source
+	signoff run $(RELEASE_1_2_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff_function_1.2
+
+signoff-early-1.2: $(RELEASE_1_2_FLOW_DIR)/placed.def
+	signoff run $(RELEASE_1_2_CONFIG) --early $(RELEASE_1_2_FLOW_DIR)/placed.def --out $(BUILD)/signoff_early_1.2
+
+equiv-placed-1.2: $(RELEASE_1_2_FLOW_DIR)/placed.v
+	$(RELEASE_1_2_MAKE) equiv EQUIV_NETLIST=$(RELEASE_1_2_FLOW_DIR)/placed.v EQUIV_DIR=$(RELEASE_1_2_DIR)/equiv_placed
+
 ci:
 	scripts/ci_steps.sh signoff-function flow-place flow-check equiv-placed signoff-early \
-	  signoff-function-eco eco-equiv-synth
+	  signoff-function-eco eco-equiv-synth \
+	  signoff-function-1.2 gating-bench gating-bench-bad flow-place-1.2 equiv-placed-1.2 signoff-early-1.2
 
 # The whole sign-off from the netlist to the GDS, then the project's own
 # checks of what the sign-off does not measure.
@@ -121,7 +133,7 @@ flow-check-final: $(FLOW_DIR)/final.def
 
 signoff:
 	scripts/ci_steps.sh supply-sources-check views signoff-run scan-flush-final four-state flow-check-final clock-report broadcast-table handoff-check \
-	  $(ECO_SIGNOFF_STEPS)
+	  $(ECO_SIGNOFF_STEPS) $(RELEASE_1_2_SIGNOFF_STEPS) $(RELEASE_1_2_HANDOFF_STEPS)
 
 # The sign-off feeds the grid where the top's straps cross its stripes. The
 # points follow the grid, so the committed list must match the layout's.
@@ -164,12 +176,18 @@ help:
 	@echo "make clock-report  skew and insertion delay per clock and corner"
 	@echo "make broadcast-table  doc/broadcast_table.rst"
 	@echo "make ci            the checks of continuous integration"
-	@echo "make signoff       the whole sign-off and the project's own checks, for 1.0 and then the ECO"
+	@echo "make signoff       the whole sign-off and the project's own checks, for 1.0, the 1.1 ECO and 1.2"
 	@echo "make eco-final     1.1 sources (eco/README.rst), netlist and ECO stages into $(ECO_DIR)"
 	@echo "make eco-views-commit  copies the 1.1 LEF and both Liberty views into $(ECO_VIEWS_KEPT)"
 	@echo "make signoff-eco   the ECO's sign-off and own checks alone"
 	@echo "make supply-shapes-check  supply wires and vias of the ECO against 1.0; supply-shapes-check-bad must fail"
 	@echo "make drc-full      the sign-off's DRC with the kit's extra rules"
+	@echo "make flow-final-1.2  release 1.2 from its RTL to the GDS in build/release_1_2"
+	@echo "make signoff-1.2     the 1.2 sign-off and its own checks alone"
+	@echo "make gating-bench    the 1.2 gating testbench; gating-bench-bad must see each enable mutant fail it"
+	@echo "make power-table     power by group and unit of a sign-off run (POWER_COMPARE for a second run)"
+	@echo "make arcs-1.2        doc/handoff_arcs_1_2.rst, the 1.2 model arcs that differ from 1.1's"
+	@echo "make broadcast-table-1.2  doc/broadcast_table_1_2.rst"
 	@echo "make supply-sources  feed points of the top's straps for the sign-off"
 	@echo "make help     this list"
 	@echo

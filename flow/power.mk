@@ -8,10 +8,15 @@ POWER_COMPARE      ?=
 POWER_OTHER_LAYOUT ?= $(BUILD)/signoff/$(TOP)/layout
 POWER_BAD          := $(BUILD)/power_bad
 
-.PHONY: power-table power-table-bad
+.PHONY: power-table power-table-bad power-compare-1.2
 
 power-table:
 	$(PYTHON) scripts/power_table.py $(POWER_DIR) $(if $(POWER_COMPARE),--compare $(POWER_COMPARE))
+
+# Release 1.2 against the 1.1 ECO, both from their own sign-off
+power-compare-1.2:
+	$(PYTHON) scripts/power_table.py $(BUILD)/signoff/$(TOP)-eco/power \
+	  --compare $(BUILD)/signoff/$(TOP)-1.2/power --labels 1.1 1.2
 
 # Each broken report must stop the table. The target fails if any passes.
 # case, power folder
