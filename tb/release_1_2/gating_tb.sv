@@ -84,10 +84,78 @@ module gating_tb;
   // Register clock gates
   // ==========================================================================
 
-  // Checkers of the clock gates in axi_regs, input_stage and
-  // steering_controller are instantiated here, and their error counts and
-  // summaries join those of the checkers above in the verdict below.
+  register_gate_check u_gate_check (
+    .clk              (u_bench.clk),
+    .axi_clk          (u_bench.s_axi_aclk),
+    .rst_n            (u_bench.rst_n),
+    .axi_rst_n        (u_bench.s_axi_aresetn),
+    .test_mode        (u_bench.test_mode),
+    .scan_en          (u_bench.scan_en),
+    .br_valid         (u_bench.br_valid),
+    .awvalid          (u_bench.s_axi_awvalid),
+    .awready          (u_bench.s_axi_awready),
+    .awaddr           (u_bench.s_axi_awaddr),
+    .wvalid           (u_bench.s_axi_wvalid),
+    .wready           (u_bench.s_axi_wready),
+    .wdata            (u_bench.s_axi_wdata),
+    .wstrb            (u_bench.s_axi_wstrb),
+    .arvalid          (u_bench.s_axi_arvalid),
+    .arready          (u_bench.s_axi_arready),
+    .araddr           (u_bench.s_axi_araddr),
+    .rdata            (u_bench.s_axi_rdata),
+    .rresp            (u_bench.s_axi_rresp),
+    .enable           ({u_bench.dut.u_detector.u_result_gate.enable,
+                        u_bench.dut.u_steering.u_state_gate.enable,
+                        u_bench.dut.u_steering.u_difference_gate.enable,
+                        u_bench.dut.u_steering.u_next_weight_gate.enable,
+                        u_bench.dut.u_steering.u_sequence_gate.enable,
+                        u_bench.dut.u_input.u_settings_gate.enable,
+                        u_bench.dut.u_input.u_pending_gate.enable}),
+    .control          (u_bench.dut.u_axi.control),
+    .committed        (u_bench.dut.u_axi.committed),
+    .settings         (u_bench.dut.u_input.settings),
+    .pending_settings (u_bench.dut.u_input.pending_settings),
+    .pending_reinit   (u_bench.dut.u_input.pending_reinit),
+    .held_address     (u_bench.dut.u_axi.held_address),
+    .held_data        (u_bench.dut.u_axi.held_data),
+    .held_strobe      (u_bench.dut.u_axi.held_strobe),
+    .windows          (u_bench.dut.u_steering.windows),
+    .weight_amplitude (u_bench.dut.u_steering.weight_amplitude),
+    .weight_phase     (u_bench.dut.u_steering.weight_phase),
+    .weight_i         (u_bench.dut.u_steering.weight_i),
+    .weight_q         (u_bench.dut.u_steering.weight_q),
+    .power_0          (u_bench.dut.u_steering.power_0),
+    .power_pos        (u_bench.dut.u_steering.power_pos),
+    .power_neg        (u_bench.dut.u_steering.power_neg),
+    .dispersion       (u_bench.dut.u_steering.dispersion),
+    .total            (u_bench.dut.u_steering.total)
+  );
+
+  // The share of enabled edges is judged on the sign-off workload alone,
+  // since the other cases crowd their commits and resets into short runs.
+  // The two reset cases must hold the reset loads that the settings are
+  // checked on.
+  localparam real WORKLOAD_SHARE_PERCENT = 3.0;
+
   int register_gate_errors = 0;
+
+  function automatic void finish_register_gates();
+    string case_name;
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = "";
+    u_gate_check.finish(case_name == "workload" ? WORKLOAD_SHARE_PERCENT : 0.0);
+    u_gate_check.summary();
+    if (case_name == "axi_reset_settings" && (u_gate_check.reloads == 0 || u_gate_check.clears == 0)) begin
+      $display("ERROR: register gates: %0d reloads in an AXI reset alone and %0d clears by both resets after power-up",
+               u_gate_check.reloads, u_gate_check.clears);
+      register_gate_errors++;
+    end
+    if (case_name == "core_reset_fill" && u_gate_check.commits_in_reset == 0) begin
+      $display("ERROR: register gates: no commit taken by the load of a core reset");
+      register_gate_errors++;
+    end
+    register_gate_errors += u_gate_check.error_count;
+  endfunction
 
   // ==========================================================================
   // Watchdog
@@ -118,6 +186,7 @@ module gating_tb;
     u_frac_check.summary();
     u_combiner_check.summary();
     u_equalizer_check.summary();
+    finish_register_gates();
 
     errors = u_bench.error_count + u_ring_check.error_count + u_frac_check.error_count +
              u_combiner_check.error_count + u_equalizer_check.error_count + register_gate_errors +
