@@ -72,10 +72,14 @@ gating-bench:
 # --------------------------------------------------------------------------
 
 # Each mutant is a copy of the RTL with one enable changed: the older ring
-# read on every step as in 1.1, and the chain gate open at every step or
-# only on a change at the input. The edit must change the copy, and every
-# mutant must fail some run.
-GATING_MUTANTS := older_every_step chain_every_step chain_change_only
+# read on every step as in 1.1, the chain gate open at every step or only on
+# a change at the input, register gates that lose a load or open where
+# nothing loads, and the control registers without their reload in an AXI
+# reset. The edit must change the copy, and every mutant must fail some run.
+GATING_MUTANTS := older_every_step chain_every_step chain_change_only \
+                  settings_reset_lost state_decide_lost pending_always \
+                  difference_always next_weight_always result_every_block \
+                  control_reload_lost
 
 GATING_FILE_older_every_step  := rtl/release_1_2/diversity_delay_line.sv
 GATING_SED_older_every_step   := s/read_older *= refill \&\& !older_zero;/read_older = !older_zero;/
@@ -83,6 +87,21 @@ GATING_FILE_chain_every_step  := rtl/release_1_2/step_delay.sv
 GATING_SED_chain_every_step   := s/shift *= step \&\& (change || in_flight != .0);/shift = step;/
 GATING_FILE_chain_change_only := rtl/release_1_2/step_delay.sv
 GATING_SED_chain_change_only  := s/shift *= step \&\& (change || in_flight != .0);/shift = step \&\& change;/
+
+GATING_FILE_settings_reset_lost := rtl/release_1_2/input_stage.sv
+GATING_SED_settings_reset_lost  := s/settings_load *= load_committed || commit_apply;/settings_load = commit_apply;/
+GATING_FILE_state_decide_lost   := rtl/release_1_2/steering_controller.sv
+GATING_SED_state_decide_lost    := s/state_load *= iterate | decide;/state_load = iterate;/
+GATING_FILE_pending_always      := rtl/release_1_2/input_stage.sv
+GATING_SED_pending_always       := s/\.enable *(commit_seen)/.enable (1)/
+GATING_FILE_difference_always   := rtl/release_1_2/steering_controller.sv
+GATING_SED_difference_always    := s/difference_load *= window_done | iterate;/difference_load = 1;/
+GATING_FILE_next_weight_always  := rtl/release_1_2/steering_controller.sv
+GATING_SED_next_weight_always   := s/next_weight_load *= busy \& (count == 5.(COMMIT_COUNT - 1));/next_weight_load = 1;/
+GATING_FILE_result_every_block  := rtl/release_1_2/subband_detector.sv
+GATING_SED_result_every_block   := s/\.enable *(result_load)/.enable (stage[6])/
+GATING_FILE_control_reload_lost := rtl/release_1_2/axi_regs.sv
+GATING_SED_control_reload_lost  := s/control <= committed;/control <= control;/
 
 # $(call gating_mutant,NAME) makes the copy of mutant NAME and runs it.
 define gating_mutant
