@@ -62,7 +62,9 @@ whole sign-off of 1.0 (R13) and of the ECO (R19), and release 1.1
 to E3 and ER1 to ER5, each have their test or run.
 
 RTL freeze: the 1.0 RTL is frozen at `dcc1add` and unchanged. The 1.1 RTL
-is the 1.0 RTL with `eco/01_rtl.patch`.
+is the 1.0 RTL with `eco/01_rtl.patch`. The 1.2 RTL (`rtl/release_1_2/`
+with the unchanged files of `rtl/`) is frozen at `5c6043c`, before its
+closure runs.
 
 Open: the hand-off views have been read by the minimal top of
 `make handoff-check` only, not by the modem top. Three mutants survive
