@@ -50,6 +50,30 @@ sdc  = ["constraints/shift.sdc"]
 max_slew_ns = 1.0
 
 # --------------------------------------------------------------------------
+# Committed views
+# --------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/1.2/combiner_equalizer.lef"
+built     = "build/release_1_2/views/combiner_equalizer.lef"
+
+[[rebuilt]]
+committed = "views/1.2/combiner_equalizer_slow.lib"
+built     = "build/release_1_2/views/combiner_equalizer_slow.lib"
+
+[[rebuilt]]
+committed = "views/1.2/combiner_equalizer_fast.lib"
+built     = "build/release_1_2/views/combiner_equalizer_fast.lib"
+
+[[rebuilt]]
+committed = "views/1.2/combiner_equalizer_shift_slow.lib"
+built     = "build/release_1_2/views/combiner_equalizer_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/1.2/combiner_equalizer_shift_fast.lib"
+built     = "build/release_1_2/views/combiner_equalizer_shift_fast.lib"
+
+# --------------------------------------------------------------------------
 # Benches
 # --------------------------------------------------------------------------
 
