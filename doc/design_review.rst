@@ -213,3 +213,37 @@ test named fails on the 1.0 model or RTL (``runs/06_release_1_1.rst``).
      - medium
      - TopMetal1 and TopVia1 are frozen by layer and the SRAMs by placement. A script of the project compares the supply nets' shapes on Metal1 to Metal5 between the two releases.
      - the ECO's sign-off with its frozen table; ``make supply-shapes-check``, seen to fail on a moved strap (``make supply-shapes-check-bad``)
+
+4 Release 1.2
+=============
+
+Release 1.2 lowers the power of 1.1 with its function unchanged, in the
+outline and pins of 1.1 (``doc/plan.rst``, section 9). The plan was reviewed
+in the same way, which gave PR1 to PR3. The power target of 57.0 mW is the
+project's own, since the requirements set none. The table below lists each
+finding with the test or run of release 1.2 that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - PR1
+     - Operand isolation of the equalizer between symbols drops a tap. Each shared multiplier takes the odd-phase tap on a symbol's first sample and the even-phase tap on its second, so holding either sample's operands loses h[1]x[2k] or stops the adaptation of the even taps. The detector's per-block arithmetic runs 256 times in each window, so holding it between window ends corrupts the window's first read.
+     - high
+     - Operands are held only where the result is taken on a rare enable: the detector's block-end terms and window results, which the steering capture reads. No isolation on the equalizer or its error path.
+     - locked 1.1 bench, every case, on the 1.2 RTL and on the synthesized and final netlists in the sign-off (R26, R27); expected and measured gain of each change in ``runs/07_power_reading.rst`` and ``runs/08_release_1_2.rst``
+   * - PR2
+     - A 56.0 mW target needs 10.3 mW from 1.1, more than the named causes bound. The hold cells answer the SRAMs' hold times and the axi_clk window, so a looser tree saves none of them. The settings chains, which shift equal values at every step (362 registers), were not named.
+     - medium
+     - Target of 57.0 mW. The settings chains are clocked only while a change is in flight. Skew target and hold margins unchanged.
+     - R19 power read by group, unit and register load rate before any change (``runs/07_power_reading.rst``); sign-off goal ``power_mw`` at most 57.0 on the 1.2 configuration, met at 53.8 mW (R26, R27)
+   * - PR3
+     - A rebuilt tree moves the block's mean clock arrival, from which the top resolves its port budgets: 0.18 ns later costs the top's demapper path 0.18 ns after it closed on 1.1. Comparing pins and supply alone does not show a drop-in.
+     - medium
+     - Mean arrival of each clock at each corner within 50 ps of 1.1. Every timing-model arc that moves by more than 20 ps listed in the hand-off notes.
+     - ``make clock-arrival-check-1.2`` (R25 failed it with axi_clk 301 ps late, which removed the AXI gates; R26 within 28 ps), ``make pins-check-1.2`` and ``make supply-sources-check-1.2``, each with a ``-bad`` target; ``doc/handoff_arcs_1_2.rst`` (``make arcs-1.2-check``)

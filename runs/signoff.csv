@@ -13,6 +13,20 @@ combiner_equalizer,setup_slack_ns,0.349229
 combiner_equalizer,synth_cells,37001
 combiner_equalizer,timed_endpoints,26349
 combiner_equalizer,wire_length_um,1.72428e+06
+combiner_equalizer-1.2,bench_throughput_mbaud,66.67
+combiner_equalizer-1.2,cell_area_um2,652475
+combiner_equalizer-1.2,core_area_um2,1.85589e+06
+combiner_equalizer-1.2,die_area_um2,1.87724e+06
+combiner_equalizer-1.2,excepted_endpoints,7662
+combiner_equalizer-1.2,exceptions,11
+combiner_equalizer-1.2,hold_slack_ns,0.160165
+combiner_equalizer-1.2,max_delays_ns,50.5
+combiner_equalizer-1.2,period_ns,7.5
+combiner_equalizer-1.2,power_mw,53.844
+combiner_equalizer-1.2,setup_slack_ns,0.310324
+combiner_equalizer-1.2,synth_cells,37369
+combiner_equalizer-1.2,timed_endpoints,27506
+combiner_equalizer-1.2,wire_length_um,1.71125e+06
 combiner_equalizer-eco,bench_throughput_mbaud,66.67
 combiner_equalizer-eco,cell_area_um2,661986
 combiner_equalizer-eco,core_area_um2,1.85589e+06
