@@ -270,6 +270,59 @@ decided something.
      - 0
      - as R19
      - ``06_release_1_1.rst``
+   * - R25
+     - 8248869, release 1.2 from RTL, AXI gates in
+     - sign-off, every check but the record; mean axi_clk arrival 301 ps late
+     - +0.518
+     - 0.00
+     - +0.160, fast corner
+     - 0
+     - 0
+     - 53.79 mW
+     - ``08_release_1_2.rst``
+   * - R26
+     - 5c6043c, AXI registers on the free clock
+     - sign-off, every check but the record; arrival within 28 ps
+     - +0.310
+     - 0.00
+     - +0.160, fast corner
+     - 0
+     - 0
+     - 652,475 um2, 53.84 mW
+     - ``08_release_1_2.rst``
+   * - R27
+     - 0badbe9, views of 1.2 committed
+     - 1.2 sign-off, SIGNOFF PASS with ``--record``
+     - +0.310
+     - 0.00
+     - +0.160, fast corner
+     - 0
+     - 0
+     - 652,475 um2, 53.84 mW
+     - ``08_release_1_2.rst``
+   * - R28
+     - 456fc35, clean checkout
+     - ``make signoff``, SIGNOFF PASS for 1.0, 1.1 and 1.2, 41 of 41 steps
+     - +0.310
+     - 0.00
+     - +0.160, fast corner
+     - 0
+     - 0
+     - as R27
+     - ``08_release_1_2.rst``
+   * - R29
+     - 456fc35, clean checkout
+     - ``signoff run --release`` of 1.2, SIGNOFF PASS
+     - +0.310
+     - 0.00
+     - +0.160, fast corner
+     - 0
+     - 0
+     - as R27
+     - ``08_release_1_2.rst``
+
+The power of R19 is read by group, unit and register load rate in
+``07_power_reading.rst``, before any change of release 1.2.
 
 WNS of a synthesis is its own estimate of the layout, not a timing report.
 Overflow at placement comes from a trial global route. Hold before the

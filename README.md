@@ -9,57 +9,65 @@ decision-directed LMS equalizer for 16- to 1024-QAM. It is hardened on IHP
 SG13G2 at 133 MHz as one flat partition with four 256x32 two-port SRAMs, and
 handed to the modem top as GDS, LEF, Liberty, netlist, SPEF and SDC.
 Release 1.1 corrects three functional defects of release 1.0 as an ECO on
-the routed 1.0 layout.
+the routed 1.0 layout. Release 1.2 keeps the function of 1.1 bit for bit and
+lowers its power from 66.3 to 53.8 mW, built from its own RTL in the
+outline, pins and supply grid of 1.1.
 
-![Layout of release 1.0: SRAM column in the west, the empty notch in the north-east](doc/layout.png)
+![Layout of release 1.2: SRAM column in the west, the empty notch in the north-east](doc/layout_1_2.png)
 
 ## Targets and results
 
 The table below gives each target of the specification against the
-measured figure of release 1.1 and the run that made it (`runs/runs.rst`),
-with release 1.0 beside it. Run R19 is the ECO of release 1.1 on the 1.0
-layout R13, with the sources, flow and configuration of commit `12119bd`;
-its whole sign-off gave SIGNOFF PASS with the figures recorded in
-`runs/signoff.csv`.
+measured figure of release 1.2 and the run that made it (`runs/runs.rst`),
+with releases 1.1 and 1.0 beside it. Run R27 is the sign-off of the 1.2
+layout with the sources, flow and configuration of commit `0badbe9`
+(SIGNOFF PASS, figures recorded in `runs/signoff.csv`). Run R19 is the ECO
+of release 1.1 on the 1.0 layout R13.
 
-| Target | Specification | 1.1 (R19) | 1.0 (R13) |
-|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 7.5 ns | setup slack +0.337 ns | +0.349 ns |
-| Hold, slow and fast corners, 50 ps uncertainty | no violation | +0.146 ns (fast), +0.451 ns (slow) | +0.165 ns, +0.453 ns |
-| Scan shift mode | 25 MHz | setup slack +21.4 ns, hold +0.146 ns | +21.4 ns, +0.165 ns |
-| Throughput at full input rate | at least 66.5 Mbaud | 66.67 Mbaud, bench `workload` | 66.67 Mbaud |
-| Bit-exact to the model with random valid gaps | every symbol | every symbol, bench `gaps` | every symbol |
-| Diversity delay step of 1/256 sample across a whole sample | no output disturbed beyond the interpolation error | within 89.28 LSB of the ideal, bench `delays` | 1,849 LSB off |
-| Standard cells | about 32,000 planned, 64,000 at most | 37,801 synthesized, 46,323 placed | 37,001, 44,101 |
-| Outline | L, 1.6:1 box, notch 40% x 45%; die at most 1,880,000 um2 | unchanged: 1,730.40 x 1,084.86 um, 1,877,242 um2 | the same |
-| Starting utilization | 52% of the area left by SRAMs and halos | outline of 1.0 kept: 53.5% for the 1.1 netlist, 62.5% as placed without fill or decaps | 52.4% at the floorplan, 60.0% as placed |
-| Scan | 8 chains within 10% | 8 chains of 476 to 498 flops, flushed | 474 to 475 |
-| Port-register skew | 2% of the period or 300 ps | 0.030 ns (core_clk), 0.007 ns (axi_clk) in func, 0.075 ns in shift | 0.040, 0.007, 0.063 ns |
-| Transition | 1.0 ns on every net (own design rule) | no pin over | no pin over |
-| Static IR drop | 3% per rail | 0.068% (0.82 mV), fed only at the top's TopMetal2 strap crossings | 0.068% |
-| Power on the workload, typical corner | none | 66.3 mW | 59.3 mW |
-| DRC, LVS, antennas, routing | clean | clean, decaps included | clean |
-| ECO: 1.0 cells moved, added, removed | own goals: none, at most 4,500, at most 2,100 | 0, 4,224, 2,002 | -- |
+| Target | Specification | 1.2 (R27) | 1.1 (R19) | 1.0 (R13) |
+|---|---|---|---|---|
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 7.5 ns | setup slack +0.310 ns | +0.337 ns | +0.349 ns |
+| Hold, slow and fast corners, 50 ps uncertainty | no violation | +0.160 ns (fast), +0.459 ns (slow) | +0.146 ns, +0.451 ns | +0.165 ns, +0.453 ns |
+| Scan shift mode | 25 MHz | setup slack +21.4 ns, hold +0.160 ns | +21.4 ns, +0.146 ns | +21.4 ns, +0.165 ns |
+| Throughput at full input rate | at least 66.5 Mbaud | 66.67 Mbaud, bench `workload` | 66.67 Mbaud | 66.67 Mbaud |
+| Bit-exact to the model with random valid gaps | every symbol | every symbol, locked 1.1 bench, every case | every symbol | every symbol |
+| Diversity delay step of 1/256 sample across a whole sample | no output disturbed beyond the interpolation error | within 89.28 LSB of the ideal, bench `delays` | the same | 1,849 LSB off |
+| Power on the workload, typical corner, no glitches counted | own goal of 1.2: at most 57.0 mW | 53.84 mW | 66.34 mW | 59.30 mW |
+| Standard cells | about 32,000 planned, 64,000 at most | 37,369 synthesized, 45,467 placed | 37,801, 46,323 | 37,001, 44,101 |
+| Outline | L, 1.6:1 box, notch 40% x 45%; die at most 1,880,000 um2 | 1,730.40 x 1,084.86 um, 1,877,242 um2, as 1.1 | the same | the same |
+| Starting utilization | 52% of the area left by SRAMs and halos | outline of 1.0 kept: 53.6% for the 1.2 netlist, 61.6% as placed without fill or decaps | 53.5%, 62.5% | 52.4% at the floorplan, 60.0% as placed |
+| Scan | 8 chains within 10% | 8 chains of 494 to 500 flops, flushed | 476 to 498 | 474 to 475 |
+| Port-register skew | 2% of the period or 300 ps | 0.067 ns (core_clk), 0.011 ns (axi_clk) in func, 0.085 ns in shift | 0.031, 0.007, 0.075 ns | 0.040, 0.007, 0.063 ns |
+| Mean clock arrival against 1.1 (drop-in) | within 50 ps at each corner | core_clk +2 ps slow, +0 ps fast; axi_clk +28 ps, +10 ps | -- | -- |
+| Transition | 1.0 ns on every net (own design rule) | no pin over | no pin over | no pin over |
+| Static IR drop | 3% per rail | 0.067% (0.81 mV), fed only at the top's TopMetal2 strap crossings | 0.068% | 0.068% |
+| DRC, LVS, antennas, routing | clean | clean, decaps included | clean | clean |
 
-The placement of the ECO, with its new cells, spare clusters, decaps and
+The picture of the 1.1 ECO, with its new cells, spare clusters, decaps and
 worst setup paths, is in `doc/layout_eco.png`. Pictures of the 1.0
 placement by unit and of its global-route congestion are in
 `doc/layout_units.png` and `doc/layout_congestion.png`.
 
 ## Status
 
-Closed: the specification (`doc/interface.rst`, release 1.1), the design
-plan (`doc/plan.rst`), the reference model, the RTL at EQ_TAPS = 4, the
-testbench with twelve runs and a test-mode bench, the constraints of both
-modes, the flow from RTL to GDS at the fixed outline, the ECO of release 1.1
-on the routed 1.0 database (`flow/eco_*.tcl`, sources as patches in
-`eco/`), the hand-off views of both releases with the LEF and Liberty
-committed in `views/` and `views/1.1/`, shift-mode SDCs and timing models
-for the top, the density reading of the block (`doc/handoff.rst`, section
-11), the hand-off notes with a check of the views from a minimal top, the
-whole sign-off of 1.0 (R13) and of the ECO (R19), and release 1.1
-(R23 and R24). The review items of `doc/design_review.rst`, R1 to R24, E1
-to E3 and ER1 to ER5, each have their test or run.
+Closed: the specification (`doc/interface.rst`, release 1.1, which 1.2
+keeps), the design plan (`doc/plan.rst`), the reference model, the RTL at
+EQ_TAPS = 4, the testbench with twelve runs and a test-mode bench, the
+constraints of both modes, the flow from RTL to GDS at the fixed outline,
+the ECO of release 1.1 on the routed 1.0 database (`flow/eco_*.tcl`,
+sources as patches in `eco/`), release 1.2 from its own RTL
+(`rtl/release_1_2/`, `flow/release_1_2/`) with the locked 1.1 bench and a
+gating testbench of its own, the hand-off views of the three releases with
+the LEF and Liberty committed in `views/`, `views/1.1/` and `views/1.2/`,
+shift-mode SDCs and timing models for the top, the density reading of the
+block (`doc/handoff.rst`, section 11), the hand-off notes with a check of
+the views from a minimal top, the whole sign-off of 1.0 (R13), of the ECO
+(R19) and of 1.2 (R27), and releases 1.1 (R23, R24) and 1.2 (R28, R29).
+The review items of `doc/design_review.rst`, R1 to R24, E1 to E3, ER1 to
+ER5 and PR1 to PR3, each have their test or run. ER3 is built as the plan
+now gives it: an overlap of both resets from core edge R + 1 returns the
+settings to their reset values, and the specification's section on resets
+(`doc/interface.rst`, section 8) is its reference.
 
 RTL freeze: the 1.0 RTL is frozen at `dcc1add` and unchanged. The 1.1 RTL
 is the 1.0 RTL with `eco/01_rtl.patch`. The 1.2 RTL (`rtl/release_1_2/`
@@ -67,15 +75,82 @@ with the unchanged files of `rtl/`) is frozen at `5c6043c`, before its
 closure runs.
 
 Open: the hand-off views have been read by the minimal top of
-`make handoff-check` only, not by the modem top. Three mutants survive
-with the reasons given in `doc/verification.rst`. The block carries no
-metal fill, and every density window of the block lies below a minimum on
-some layer, which the top's fill must bring up. An overlap of both resets
-that begins at core edge R + 1 returns the settings to the reset values in
-1.1 rather than keeping them: keeping them would need the first stage of
-the core's reset synchronizer in the AXI domain (`doc/interface.rst`,
-section 8). The IR drop was computed at one strap pitch only, and the SRAM
-BIST is tied off.
+`make handoff-check` only, not by the modem top, and 331 of the 338
+functional arcs of the 1.2 slow model move by more than 20 ps against 1.1
+(`doc/handoff_arcs_1_2.rst`), so the top must be timed again with them.
+Three mutants survive with the reasons given in `doc/verification.rst`.
+The block carries no metal fill, and every density window of the block
+lies below a minimum on some layer, which the top's fill must bring up.
+The spare cells have not been used in a metal-only fix. The IR drop was
+computed at one strap pitch only, and the SRAM BIST is tied off.
+
+## Release 1.2
+
+Version 1.2 is the layout R27 of the 1.2 RTL, rebuilt and signed off from
+a clean checkout. It has the function of 1.1 bit for bit: the locked 1.1
+testbench passes every case on its RTL and on its synthesized and final
+netlists. The power of 1.1 was read first (`runs/07_power_reading.rst`),
+and each change below is made at a cause that the reading shows. The gains
+are in mW on the sign-off's workload, without glitches, expected from the
+reading of R19 and measured in R27 (`runs/08_release_1_2.rst`).
+
+| Change | Reason from the reading | Expected | Measured |
+|---|---|---|---|
+| P1: the diversity ring's older SRAM read is enabled only on a step whose delay falls or jumps | Both diversity banks read at every step (9.04 mW), while the older word is used on 0.016% of the steps | 4.96 | 5.33 |
+| P2: each settings chain is clocked only while a changed word is in flight | The 362 registers of the three chains shift equal values at every step | 3.18 | 3.21 |
+| P3: the pending and in-force settings and four groups of steering state behind gates on their load condition | 1,009 registers load rarely but were clocked at every edge | 3.81 | 2.36 |
+| P4: the detector holds its block differences and window results, so the block-end adders and the steering capture logic switch only when used | Logic whose result is taken once a block or once a window | 0.72 | 0.73 |
+| P5: each new gate drives its own branch from the root, its enable timed, its test enable on `scan_en` | The clock buffers behind a gate stop only if it sits above them | part of P2, P3 | 2.35 in the clock tree |
+
+P3 gates no AXI register. Gates in the AXI slave moved the mean axi_clk
+arrival by 301 ps against 1.1 (R25), and the top resolves its port budgets
+from that mean, so they were taken out. The smaller groups that the reading
+names (0.85 mW) were left, since the goal was met without them. No operand
+is isolated on the equalizer's shared multipliers, the detector's per-block
+arithmetic or the equalizer's error path (design review, PR1). Total
+power fell from 66.34 to 53.84 mW; 0.87 mW of the fall lies in unchanged
+units, from the new placement and tree.
+
+The outline, pins and pin order, SRAM places, power grid and strap feed
+points are those of 1.1, which `make pins-check-1.2` and
+`make supply-sources-check-1.2` show, and each clock's mean arrival lies
+within 28 ps of 1.1's (`make clock-arrival-check-1.2`). Spare clusters
+(28, 0.99% of the cell area) and 17,679 decaps go in as in 1.1. The
+hand-off notes (`doc/handoff.rst`, section 14) list what the top must take
+again.
+
+| Item | Value |
+|---|---|
+| Version | 1.2, tag `v1.2` |
+| Commit of the figures | `0badbe9` (R27); RTL frozen at `5c6043c`; later commits add the record of R27, documents and tool notes, and rebuild the same GDS (R28) |
+| Sign-off | R27, `signoff run signoff/release_1_2/combiner_equalizer.toml --record`: SIGNOFF PASS, 30 checks |
+| Clean rebuild | R28, `make signoff` on a clean checkout of `456fc35` in 32 min 18 s: SIGNOFF PASS for 1.0, the 1.1 ECO and 1.2, 41 of 41 steps passed, records and rebuilt views equal, 1.0 and 1.1 GDS checksums unchanged |
+| Release run | R29, `signoff run signoff/release_1_2/combiner_equalizer.toml --release` on the same checkout in 8 min 33 s: SIGNOFF PASS, 31 checks, nothing open |
+| Full DRC deck | `make drc-full-1.2` on R27: no marker, with the kit's extra rules, in 19 min 12 s |
+| Continuous integration | `.ci/run` on a clean clone of `e8781f9` with an empty HOME: 13 of 13 targets passed in 8 min 29 s |
+| Rebuild command | `make signoff` (1.0, the 1.1 ECO, then 1.2) |
+
+The views of 1.2 are built into `build/release_1_2/views/` and have the
+SHA-256 sums below. The LEF and the four Liberty models are also
+committed in `views/1.2/`.
+
+| View | File | SHA-256 |
+|---|---|---|
+| GDS | `combiner_equalizer.gds` | `5fc63eb6a66f25bb82805aaf66a8389538b0b0b71518c6c1c4ee139c18441136` |
+| LEF | `combiner_equalizer.lef` | `18a508354d475f3e23c7cd97f77bd99f3ad9b12ad347a49fb538903d44622476` |
+| Liberty, slow | `combiner_equalizer_slow.lib` | `e77f1c8e36ce98b85151e3a470e73d6e98ba9dfb8eb1321f2b9ff27ca3e2efbb` |
+| Liberty, fast | `combiner_equalizer_fast.lib` | `135972183c2cae0bd61e0a344c1c6ac68a83c55684d7fffb3bf240cf77b72d9d` |
+| Liberty, shift mode, slow | `combiner_equalizer_shift_slow.lib` | `89244cba29338ab880879535fcdf9a55bdbbd0a7dbec31a48164306aab66c321` |
+| Liberty, shift mode, fast | `combiner_equalizer_shift_fast.lib` | `b61206132ac0f29428e54f7062ee176bd30f2ed3dd2be17e1ad4a3ab408bc27f` |
+| Netlist | `combiner_equalizer.v` | `90da786d43acd9535932413525c49a74a1e5dda8f9b14ede3fd70c2a79261f1d` |
+| SPEF | `combiner_equalizer.spef` | `bf44d1f5b03d4eb2c392b097a093e76da98529d26ca630dc2025867db2e71ad1` |
+| SDC for the top, slow | `combiner_equalizer_slow.sdc` | `fdca3cca6101f722a4eeaba6ed8ca70693261f2c4d6a4139859117a17d8245e9` |
+| SDC for the top, fast | `combiner_equalizer_fast.sdc` | `4b7ee9c3f9a327f9a34f5e9e7593ea05ff9dcac2a9d40eae92a8f2be49abb548` |
+| SDC for the top, shift mode, slow | `combiner_equalizer_shift_slow.sdc` | `10d1acf71e4767f01b95645ec133c0bff790061a14cc29990ee4b13aced0b7e5` |
+| SDC for the top, shift mode, fast | `combiner_equalizer_shift_fast.sdc` | `a59f4ccca6e18a6d4152f5cc446afe06220c1ca14397ac25db4c1b73f74ed882` |
+
+R28 rebuilt the GDS of R27 byte for byte, and 1.0 and 1.1 with the
+checksums of their sections below.
 
 ## Release 1.1
 
@@ -167,16 +242,19 @@ The test command, which continuous integration runs:
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-coverage, mutants) on the 1.0 sources and on the patched 1.1 sources, the
-flow through placement, the floorplan and scan check, the equivalence of
-the placed netlist with the RTL and of the 1.1 netlist with the 1.1 RTL,
-and the early sign-off run. `make signoff` rebuilds release 1.0 from the
+coverage, mutants) on the 1.0 sources, on the patched 1.1 sources and on
+the 1.2 sources, the gating testbench of 1.2 with its enable mutants, the
+flow through placement of 1.0 and of 1.2 with the floorplan and scan check,
+the equivalence of each placed netlist and of the 1.1 netlist with its RTL,
+and the early sign-off runs. `make signoff` rebuilds release 1.0 from the
 RTL to the GDS and runs its whole sign-off and the project's own checks
 (scan flush, four-state simulation, floorplan, clock report, broadcast
 table, views and their check from a minimal top), then does the same for
 the ECO of release 1.1, with its equivalence proofs, the supply-shape and
-pin comparisons with 1.0 and the shift-mode check of the views. Other
-targets are listed by `make help`.
+pin comparisons with 1.0 and the shift-mode check of the views, and then
+for release 1.2, with the gating testbench, the clock-gate report, the power
+tables against 1.1 and the drop-in checks against 1.1 (pins, feed points,
+mean clock arrival, model arcs). Other targets are listed by `make help`.
 
 Required tools: the sign-off command `signoff`, which is the project's
 sign-off (only `SIGNOFF PASS` is signed off), Verilator, KLayout, OpenROAD,
@@ -188,16 +266,16 @@ platform from `$FLOW_HOME`.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog of the block, one module per file (release 1.0) |
+| `rtl/` | SystemVerilog of the block, one module per file (release 1.0), and in `rtl/release_1_2/` the files that release 1.2 changes |
 | `eco/` | release 1.1 changes to the RTL, model, bench and cases, as patches |
 | `model/` | bit-exact reference model in Python |
-| `tests/` | case generator and generated cases |
-| `tb/` | testbenches |
+| `tests/` | case generators and generated cases (1.2 gating cases in `tests/cases/release_1_2/`) |
+| `tb/` | testbenches; the 1.1 bench and cases, which release 1.2 uses unchanged, in `tb/release_1_1/`, and the 1.2 gating testbench in `tb/release_1_2/` |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | layout scripts, one per stage, and their make rules |
+| `flow/` | layout scripts, one per stage, and their make rules; the 1.2 stages in `flow/release_1_2/` |
 | `scripts/` | project checks |
-| `signoff/`, `designs/` | sign-off configurations (1.0, and the ECO in `signoff/eco/`) and design descriptions |
+| `signoff/`, `designs/` | sign-off configurations (1.0, the ECO in `signoff/eco/`, 1.2 in `signoff/release_1_2/`) and design descriptions |
 | `tools/` | tool commands, synthesis script, versions |
 | `doc/` | specification, plan, hand-off notes, design review, verification |
-| `views/` | committed LEF and Liberty views of 1.0, and of 1.1 in `views/1.1/`, generated |
+| `views/` | committed LEF and Liberty views of 1.0, of 1.1 in `views/1.1/` and of 1.2 in `views/1.2/`, generated |
 | `runs/` | table of runs and their records |
