@@ -766,6 +766,11 @@ P5    Clock buffers behind a gate toggle unless the gate sits     Each new gate 
                                                                   ``scan_en``.
 ====  ==========================================================  ==============================================
 
+The AXI slave keeps its free clock. Gates on its control, committed and
+read-data registers put almost every axi_clk register behind a gate, and
+the tree builder then balances the rest to them, which moved the mean
+axi_clk arrival by 301 ps in the first 1.2 layout (R25).
+
 No operand isolation is placed on the equalizer's shared multipliers, on
 the detector's per-block arithmetic or on the equalizer's error path. Each
 shared multiplier takes the odd-phase tap on a symbol's first sample and
