@@ -94,7 +94,7 @@ and each change below is made at a cause that the reading shows. The gains
 are in mW on the sign-off's workload, without glitches, expected from the
 reading of R19 and measured in R27 (`runs/08_release_1_2.rst`).
 
-| Change | Reason from the reading | Expected | Measured |
+| Change | Reason from the reading | Expected (R19 reading) | Measured (R27) |
 |---|---|---|---|
 | P1: the diversity ring's older SRAM read is enabled only on a step whose delay falls or jumps | Both diversity banks read at every step (9.04 mW), while the older word is used on 0.016% of the steps | 4.96 | 5.33 |
 | P2: each settings chain is clocked only while a changed word is in flight | The 362 registers of the three chains shift equal values at every step | 3.18 | 3.21 |
