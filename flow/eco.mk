@@ -105,7 +105,7 @@ $(ECO_PATCH): $(ECO_DIR)/patch.sum
 # final database, and reruns when the content of its inputs changes. The
 # route stage also reads the 1.0 DEF beside that database.
 ECO_LOGIC_INPUTS  = flow/eco_logic.tcl $(FLOW_SETTINGS) $(ECO_START) $(ECO_PATCH) $(ECO_NETLIST) $(FLOW_SDC)
-ECO_SPARES_INPUTS = flow/eco_spares.tcl flow/eco_common.tcl $(FLOW_SETTINGS) $(ECO_FLOW_DIR)/logic.odb $(ECO_NETLIST) $(FLOW_SDC)
+ECO_SPARES_INPUTS = flow/eco_spares.tcl flow/eco_common.tcl flow/spare_procs.tcl $(FLOW_SETTINGS) $(ECO_FLOW_DIR)/logic.odb $(ECO_NETLIST) $(FLOW_SDC)
 ECO_REPAIR_INPUTS = flow/eco_repair.tcl flow/eco_common.tcl $(FLOW_SETTINGS) $(ECO_FLOW_DIR)/spares.odb $(ECO_NETLIST) $(FLOW_SDC) \
                     constraints/shift.sdc
 ECO_ROUTE_INPUTS  = flow/eco_route.tcl flow/eco_common.tcl $(FLOW_SETTINGS) $(ECO_FLOW_DIR)/repaired.odb $(ECO_NETLIST) $(FLOW_SDC) \

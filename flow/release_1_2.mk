@@ -58,11 +58,11 @@ $(RELEASE_1_2_NETLIST): FORCE
 # places the decaps before its detailed route.
 RELEASE_1_2_FLOORPLAN_INPUTS = flow/release_1_2/floorplan.tcl flow/floorplan.tcl $(FLOW_SETTINGS) \
                                $(RELEASE_1_2_NETLIST) $(FLOW_SDC)
-RELEASE_1_2_SPARES_INPUTS    = flow/release_1_2/spares.tcl flow/release_1_2/common.tcl $(FLOW_SETTINGS) \
+RELEASE_1_2_SPARES_INPUTS    = flow/release_1_2/spares.tcl flow/spare_procs.tcl $(FLOW_SETTINGS) \
                                $(RELEASE_1_2_FLOW_DIR)/placed.odb $(FLOW_SDC)
-RELEASE_1_2_CLOCK_INPUTS     = flow/release_1_2/clock_tree.tcl flow/release_1_2/common.tcl $(FLOW_SETTINGS) \
-                               $(RELEASE_1_2_FLOW_DIR)/spares.odb $(FLOW_SDC)
-RELEASE_1_2_ECO_INPUTS       = flow/release_1_2/eco.tcl flow/release_1_2/common.tcl flow/eco_common.tcl \
+RELEASE_1_2_CLOCK_INPUTS     = flow/release_1_2/clock_tree.tcl flow/release_1_2/common.tcl flow/spare_procs.tcl \
+                               $(FLOW_SETTINGS) $(RELEASE_1_2_FLOW_DIR)/spares.odb $(FLOW_SDC)
+RELEASE_1_2_ECO_INPUTS       = flow/release_1_2/eco.tcl flow/eco_common.tcl \
                                $(FLOW_SETTINGS) $(RELEASE_1_2_FLOW_DIR)/routed.odb $(FLOW_SDC) constraints/shift.sdc
 
 $(eval $(call content_stamp,$(RELEASE_1_2_FLOW_DIR)/floorplan.sum,RELEASE_1_2_FLOORPLAN_INPUTS,LAYOUT_SETTINGS,$(RELEASE_1_2_NETLIST)))
@@ -127,8 +127,8 @@ flow-picture-1.2: $(RELEASE_1_2_GDS)
 	test -s doc/layout_1_2.png
 
 # Buffers ahead of and behind every clock gate of the final layout
-RELEASE_1_2_GATES_INPUTS = flow/release_1_2/clock_gates.tcl flow/release_1_2/common.tcl $(FLOW_SETTINGS) \
-                           $(RELEASE_1_2_FLOW_DIR)/final.odb
+RELEASE_1_2_GATES_INPUTS = flow/release_1_2/clock_gates.tcl flow/release_1_2/common.tcl flow/spare_procs.tcl \
+                           $(FLOW_SETTINGS) $(RELEASE_1_2_FLOW_DIR)/final.odb
 
 $(eval $(call content_stamp,$(RELEASE_1_2_REPORTS_DIR)/clock_gates.sum,RELEASE_1_2_GATES_INPUTS,LAYOUT_SETTINGS,$(RELEASE_1_2_FLOW_DIR)/final.odb))
 
