@@ -141,6 +141,16 @@ $(RELEASE_1_2_REPORTS_DIR)/clock_gates.txt: $(RELEASE_1_2_REPORTS_DIR)/clock_gat
 
 clock-gates-1.2: $(RELEASE_1_2_REPORTS_DIR)/clock_gates.txt
 
+# The kit's density deck on the 1.2 GDS. The hand-off notes carry the
+# table of the release in use, which is now 1.2.
+.PHONY: density-1.2 density-table-1.2
+
+density-1.2: $(RELEASE_1_2_GDS)
+	$(RELEASE_1_2_VIEWS_MAKE) density
+
+density-table-1.2: $(RELEASE_1_2_GDS)
+	$(RELEASE_1_2_VIEWS_MAKE) density-table
+
 # The kit's extra DRC rules on the 1.2 layout, as drc-full runs them on 1.0
 .PHONY: drc-full-1.2
 

@@ -235,7 +235,10 @@ deck, and found no marker::
             note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
             note: density was not checked
 
-The density rules were not run on 1.2.
+The kit's density deck ran on the same GDS (``make density-table-1.2``,
+rules 361 s, survey 420 s). As for 1.1, all eight 800 um windows lie below
+a minimum on some layer and none exceeds a maximum, so the top's fill can
+bring every window up. The tables are in the hand-off notes, section 11.
 
 7 Not checked
 =============
