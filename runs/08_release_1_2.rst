@@ -29,6 +29,9 @@ R27    the same layout with its views committed (``0badbe9``), recorded
 R28    ``make signoff`` from a clean checkout of ``456fc35``: 1.0, the 1.1
        ECO and 1.2
 R29    ``signoff run --release`` on the 1.2 configuration of that checkout
+R30    ``make signoff`` from a clean checkout of ``fa00951``, after the 1.1
+       ECO and the 1.2 flow came to share their spare and decap procedures
+R31    ``signoff run --release`` on the 1.2 configuration of that checkout
 =====  ===================================================================
 
 Every power figure below is the sign-off's, at the typical corner on the
@@ -202,8 +205,8 @@ row removed, the table header removed), ``arcs-1.2-check-bad`` (one count
 of the committed table changed) and ``broadcast-table-1.2-bad`` (a
 clock-gate line missing from a report).
 
-5 Clean rebuild (R28, R29)
-==========================
+5 Clean rebuilds (R28 to R31)
+=============================
 
 R28 ran ``make signoff`` on a clean checkout of ``456fc35`` with an empty
 build folder and an empty HOME, in 32 min 18 s. It rebuilt 1.0, the 1.1
@@ -223,6 +226,13 @@ by ``arcs-1.2-check``) came out unchanged.
 R29 ran ``signoff run signoff/release_1_2/combiner_equalizer.toml
 --release`` on the same checkout in 8 min 33 s and gave SIGNOFF PASS with
 31 checks and nothing open, on the figures of R27.
+
+The spare clusters, chain stitching, decap placement and incremental
+reroute of the 1.1 ECO and of the 1.2 flow then moved into shared procedures
+(``flow/spare_procs.tcl``, ``flow/eco_common.tcl``), about 1,300 repeated
+lines. R30 ran ``make signoff`` on a clean checkout of that commit
+(``fa00951``) in 33 min 23 s: SIGNOFF PASS for 1.0, the 1.1 ECO and 1.2,
+41 of 41 steps, and the three GDS checksums of R28. R31 ran the release run on the same checkout in 9 min 31 s: SIGNOFF PASS, 31 checks, nothing open.
 
 6 Full DRC deck
 ===============

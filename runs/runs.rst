@@ -320,6 +320,26 @@ decided something.
      - 0
      - as R27
      - ``08_release_1_2.rst``
+   * - R30
+     - fa00951, clean checkout, shared spare and decap procedures
+     - ``make signoff``, SIGNOFF PASS for 1.0, 1.1 and 1.2, 41 of 41 steps
+     - +0.310
+     - 0.00
+     - +0.160, fast corner
+     - 0
+     - 0
+     - as R27, the same three GDS
+     - ``08_release_1_2.rst``
+   * - R31
+     - fa00951, clean checkout
+     - ``signoff run --release`` of 1.2, SIGNOFF PASS
+     - +0.310
+     - 0.00
+     - +0.160, fast corner
+     - 0
+     - 0
+     - as R27
+     - ``08_release_1_2.rst``
 
 The power of R19 is read by group, unit and register load rate in
 ``07_power_reading.rst``, before any change of release 1.2.

@@ -62,7 +62,7 @@ the LEF and Liberty committed in `views/`, `views/1.1/` and `views/1.2/`,
 shift-mode SDCs and timing models for the top, the density reading of the
 block (`doc/handoff.rst`, section 11), the hand-off notes with a check of
 the views from a minimal top, the whole sign-off of 1.0 (R13), of the ECO
-(R19) and of 1.2 (R27), and releases 1.1 (R23, R24) and 1.2 (R28, R29).
+(R19) and of 1.2 (R27), and releases 1.1 (R23, R24) and 1.2 (R28 to R31).
 The review items of `doc/design_review.rst`, R1 to R24, E1 to E3, ER1 to
 ER5 and PR1 to PR3, each have their test or run. ER3 is built as the plan
 now gives it: an overlap of both resets from core edge R + 1 returns the
@@ -122,12 +122,12 @@ again.
 | Item | Value |
 |---|---|
 | Version | 1.2, tag `v1.2` |
-| Commit of the figures | `0badbe9` (R27); RTL frozen at `5c6043c`; later commits add the record of R27, documents and tool notes, and rebuild the same GDS (R28) |
+| Commit of the figures | `0badbe9` (R27); RTL frozen at `5c6043c`; later commits add the record of R27, documents, tool notes, the density reading, and procedures shared with the 1.1 ECO, and rebuild the same GDS (R28, R30) |
 | Sign-off | R27, `signoff run signoff/release_1_2/combiner_equalizer.toml --record`: SIGNOFF PASS, 30 checks |
-| Clean rebuild | R28, `make signoff` on a clean checkout of `456fc35` in 32 min 18 s: SIGNOFF PASS for 1.0, the 1.1 ECO and 1.2, 41 of 41 steps passed, records and rebuilt views equal, 1.0 and 1.1 GDS checksums unchanged |
-| Release run | R29, `signoff run signoff/release_1_2/combiner_equalizer.toml --release` on the same checkout in 8 min 33 s: SIGNOFF PASS, 31 checks, nothing open |
+| Clean rebuild | R30, `make signoff` on a clean checkout of `fa00951` in 33 min 23 s: SIGNOFF PASS for 1.0, the 1.1 ECO and 1.2, 41 of 41 steps passed, records and rebuilt views equal, the GDS of R27 and the 1.0 and 1.1 GDS checksums unchanged (R28 likewise on `456fc35`, in 32 min 18 s) |
+| Release run | R31, `signoff run signoff/release_1_2/combiner_equalizer.toml --release` on the same checkout: SIGNOFF PASS, 31 checks, nothing open, in 9 min 31 s (R29 on `456fc35`: SIGNOFF PASS, 31 checks, nothing open) |
 | Full DRC deck | `make drc-full-1.2` on R27: no marker, with the kit's extra rules, in 19 min 12 s |
-| Continuous integration | `.ci/run` on a clean clone of `e8781f9` with an empty HOME: 13 of 13 targets passed in 8 min 29 s |
+| Continuous integration | `.ci/run` on a clean clone of `37ee4bd` with an empty HOME: 13 of 13 targets passed in 9 min 32 s |
 | Rebuild command | `make signoff` (1.0, the 1.1 ECO, then 1.2) |
 
 The views of 1.2 are built into `build/release_1_2/views/` and have the
@@ -149,7 +149,7 @@ committed in `views/1.2/`.
 | SDC for the top, shift mode, slow | `combiner_equalizer_shift_slow.sdc` | `10d1acf71e4767f01b95645ec133c0bff790061a14cc29990ee4b13aced0b7e5` |
 | SDC for the top, shift mode, fast | `combiner_equalizer_shift_fast.sdc` | `a59f4ccca6e18a6d4152f5cc446afe06220c1ca14397ac25db4c1b73f74ed882` |
 
-R28 rebuilt the GDS of R27 byte for byte, and 1.0 and 1.1 with the
+R28 and R30 rebuilt the GDS of R27 byte for byte, and 1.0 and 1.1 with the
 checksums of their sections below.
 
 ## Release 1.1
