@@ -435,6 +435,9 @@ domain would then need the first stage of the core reset synchronizer, a
 crossing without synchronization, or a third stage that would delay the
 release of the whole core.
 
+A release of the core reset while a memory self-test runs ends the test
+and holds the core in reset for three more edges (section 13.4).
+
 The committed settings have no other reset, so at power-up both resets must
 be held low together, with both clocks running, for at least four cycles of
 ``s_axi_aclk``. The block then starts on the reset values. A reset of one
@@ -524,7 +527,8 @@ with some strobes low leaves those bytes of the register unchanged. Writes
 to read-only or unmapped addresses, reads of COMMIT or of unmapped
 addresses, and status reads and COMMIT writes while the core is in reset
 answer SLVERR (``2'b10``) and have no effect. A read that answers SLVERR
-returns 0. Every other access answers OKAY. Unused bits read as 0.
+returns 0. Every other access answers OKAY. Unused bits read as 0. The
+self-test registers at 0x400 to 0x41C are given in section 13.
 
 A write to COMMIT commits whatever its strobes are. REINIT is bit 0 of the
 data when byte 0 is strobed, and 0 otherwise.
@@ -615,3 +619,144 @@ is accepted at the first rising edge of ``clk`` after ``rst_n`` rises.
 ``scan_en`` high shifts the eight chains from ``scan_in`` to
 ``scan_out`` on rising edges of ``clk``. The clock gates pass every edge
 while ``scan_en`` is high. The SRAMs are not in the chains.
+
+13 Memory self-test
+===================
+
+From release 1.3 the block tests its four SRAMs with a built-in self-test
+(MBIST), started over the AXI slave while the core is held in reset. The
+test runs March C- through each macro's own BIST pins, with a solid and a
+checkerboard background, on all four banks side by side at the core clock,
+and keeps a pass or fail result and the first failing read of each bank.
+With no test started the block behaves as release 1.2 in every cycle.
+
+13.1 Registers
+--------------
+
+The self-test registers are listed in the table below. They answer OKAY
+whether or not the core is in reset, and no reset but the AXI reset
+changes them. Addresses 0x420 to 0x4FC stay unmapped and answer SLVERR, as
+every other unmapped address does.
+
+==============  ============  =======  ==================================================
+Offset          Name          Bits     Content
+==============  ============  =======  ==================================================
+0x400           MBIST_CTRL    0        write: START; reads as 0
+0x404           MBIST_STATUS  0        BUSY: a test is running, its exit included
+                              1        DONE: the last test ran to its end
+                              2        ABORTED: the last START was refused by the core
+                                       or the test was ended by a core release
+                              7:4      FAIL: bit 4 + b is set if bank b had a failing
+                                       read in the last test
+0x408, 0x40C    reserved      31:0     read as 0
+0x410 + 4 b     MBIST_FAIL_b  7:0      address of the first failing read of bank b
+                              11:8     March element of that read (1 to 5)
+                              12       background of that read: 0 solid, 1 checkerboard
+                              20:16    lowest failing bit
+                              30       more than one bit failed in that read
+                              31       bank b had a failing read
+==============  ============  =======  ==================================================
+
+The banks are numbered as follows: 0 is ``u_delay_main.u_bank_low``, 1 is
+``u_delay_main.u_bank_high``, 2 is ``u_delay_div.u_bank_low`` and 3 is
+``u_delay_div.u_bank_high``. Unused bits read as 0. Writes to 0x404 to
+0x41C answer SLVERR and have no effect. A write to MBIST_CTRL starts a test
+when bit 0 of its data is 1 and byte 0 is strobed. Otherwise it answers as
+below and does nothing.
+
+13.2 Starting a test
+--------------------
+
+Let A be the edge at which a write to MBIST_CTRL reaches the slave. The
+write answers SLVERR, with no effect, if the slave takes the core to be out
+of reset at A (section 8) or BUSY is set at A. Otherwise it answers OKAY.
+The test is taken by the core domain at edge A + 1 of ``clk``, which clears
+DONE, ABORTED, FAIL and every MBIST_FAIL_b. If the core is still in reset
+at edge A + 1, the test starts and BUSY is set. If it is not, ABORTED is
+set and no BIST pin of any macro moves. This happens to a START that
+reaches the slave at edge R + 1, which the slave still takes as a core in
+reset.
+
+13.3 Test sequence
+------------------
+
+The test makes 5,120 operations, one in each cycle, from edge A + 3 to edge
+A + 5122. Each writes a word through port A or reads one through port B of
+all four macros at once, so no address is ever accessed by both ports in
+one cycle. The sequence is March C- over addresses 0 to 255, first with the
+solid background and then with the checkerboard, as the table below gives.
+D0(a) is 0x00000000 for the solid background. For the checkerboard it is
+0x55555555 at even addresses and 0xAAAAAAAA at odd ones. D1(a) is the
+complement of D0(a). Every bit of each word is written and compared,
+including the eight bits that the datapath does not use.
+
+=======  ================  =========  ==========  ======================================
+Element  Operations        Order      Cycles      Content
+=======  ================  =========  ==========  ======================================
+0        w0                up         256         write D0(a)
+1        r0, w1            up         512         read, expect D0(a); write D1(a)
+2        r1, w0            up         512         read, expect D1(a); write D0(a)
+3        r0, w1            down       512         read, expect D0(a); write D1(a)
+4        r1, w0            down       512         read, expect D1(a); write D0(a)
+5        r0                up         256         read, expect D0(a)
+=======  ================  =========  ==========  ======================================
+
+The read and write of one address in elements 1 to 4 take two consecutive
+cycles, the read first. The test detects cells stuck at 0 or 1, up and
+down transition faults, address-decoder faults, inversion and idempotent
+coupling between words and, with the checkerboard, between neighbouring
+bits, and stuck read-data bits.
+
+Each read is compared with its expected word from the macro's read data.
+A bank keeps only its first failing read, with the fields of MBIST_FAIL_b,
+and the test always runs to its end. BUSY falls and DONE rises at edge
+A + 5124, so a status read that reaches the slave at edge A + 5126 or later
+returns the result. At 7.5 ns a test takes 38.4 us.
+
+13.4 Entry and exit
+-------------------
+
+The macros allow no access on a port at the clock edge before and the edge
+after a change of its BIST_EN. BIST_EN therefore rises after edge A + 1
+with no access at edges A + 1 and A + 2. Every test ends the same way,
+whether it passed, failed or was aborted: one edge with no access, BIST_EN
+falling after it, and one more edge with no access, at which BUSY falls.
+A passed or failed test ends with edges A + 5123 and A + 5124.
+
+A release of the core reset during a test aborts it. The core domain sees
+the release at edge R + 2, at which the last access is made. BIST_EN falls
+after edge R + 3, and BUSY falls and ABORTED is set at edge R + 4. The core
+is held in reset until then, so it leaves reset three edges late, as if
+``rst_n`` had first been sampled high at edge R + 3: it is in reset up to
+edge R + 4, samples presented up to edge R + 4 are dropped, and the first
+sample accepted is the first with ``br_valid`` high at edge R + 5 or later.
+Every rule of sections 8 and 9 applies with R + 3 in place of R. Three
+edges is the longest hold. With no test running, the core leaves reset at
+the edges of section 8. An aborted test keeps DONE at 0 and the results of
+every read made before its exit. A release that the core domain first sees
+at edge A + 5123 or A + 5124, after the last access, does not abort the
+test: it ends with DONE at edge A + 5124, and the core leaves reset at that
+edge, one or two edges late.
+
+An AXI reset during a test aborts it by the same exit, from the second
+rising edge of ``clk`` after ``s_axi_aresetn`` is sampled low, and then
+clears every self-test register, ABORTED included. The registers stay
+clear while the AXI reset lasts.
+
+13.5 After a test
+-----------------
+
+After any test the core starts as after any core reset. The delay lines
+read zeros until they are filled (section 4.1), so what the test left in
+the SRAMs is never seen, and the outputs are those of section 4 to 7 from
+the first sample. The settings and the control registers are not changed
+by a test.
+
+A tester runs the test as follows, with both clocks running:
+
+1. Hold ``rst_n`` low and release ``s_axi_aresetn``.
+2. Write 0x1 to MBIST_CTRL, which must answer OKAY.
+3. Wait at least 5,126 cycles of ``clk``, then read MBIST_STATUS. A good
+   block reads 0x002. Any of bits 7:4 set marks a failing bank, whose
+   MBIST_FAIL_b gives the first failing read.
+4. Release ``rst_n``.

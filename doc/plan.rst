@@ -790,3 +790,67 @@ The top resolves its port budgets from the block's mean clock arrival, so
 each clock's mean arrival at each corner must stay within 50 ps of 1.1's,
 and the hand-off notes list every timing-model arc that moves by more than
 20 ps.
+
+10 Release 1.3
+==============
+
+Release 1.3 adds a memory built-in self-test (MBIST) of the four SRAMs,
+with the function of 1.2 unchanged bit for bit, in the outline, pins, pin
+order, SRAM places, power grid and strap feed points of 1.2, so that the
+top can take it in place of 1.2. The interface specification, section 13,
+gives its registers and sequence. Nothing in 1.2 tests the 32,768 bit
+cells: their BIST pins are tied off, they are outside the chains, and
+their read data are unknown in scan capture.
+
+The unit ``mem_bist`` (instance ``u_mbist``) runs on the core clock. It
+drives every macro's BIST pins on both ports and compares the port-B read
+data of each bank. Its reset is the AXI reset, taken into the core domain
+by a synchronizer of its own, so that it runs while the core is held in
+reset. A second synchronizer of its own takes ``rst_n`` and shows it a
+core release during a test. Both act at clock edges, since BIST_EN and the
+access enables may change only with an idle edge on each side, and an
+asynchronous reset would drop them at once. The AXI domain keeps only the
+decode of START, and the slave reads the results from ``u_mbist`` over the
+timed path from the core clock, because a read element compares one word
+in every core cycle.
+
+The core's reset synchronizer (``core_reset_sync``) takes a hold from
+``u_mbist`` at its second stage: while a test runs, and at the edge that
+starts one, the second stage keeps the core in reset. A test that a core
+release aborts therefore ends its exit before the first functional access.
+With no test the hold is low and the core leaves reset at the edges of
+1.2. The hold enters the synchronizer at a flop input, so the core reset
+cannot glitch.
+
+Each macro takes its BIST_CLK from its CLK net, because BIST_EN selects
+between the two inside the macro and the kit's Liberty times the read data
+from CLK alone. Each delay line's SRAM clock gate is also enabled from the
+edge that starts a test to the end of its exit, so that every macro sees an
+idle edge before BIST_EN rises even when its clock was stopped in the core
+reset. ``u_mbist`` sits on its own clock gate, on a branch of its own
+from the root, enabled while a test runs, a START is pending or the AXI
+reset is seen, with its test enable on ``scan_en``; on the workload it
+draws leakage only.
+
+Each functional port is enabled by its MEN alone, with the operation pins
+static (A_WEN high and A_REN low, B_REN high and B_WEN low), as the kit's
+table allows. The sign-off's power then charges each access at its duty,
+where 1.2's shared enable nets were charged at the square of it. The BIST
+pins instead drive BIST_WEN of port A with its BIST_MEN and BIST_REN of
+port B with its BIST_MEN, so that on the workload both ports' BIST pins are
+all low. The Liberty charges an idle edge nothing in that state, and 0.3 to
+0.5 pJ with an operation pin held high, at both clock pins of each port.
+
+The read data leave a macro 5.25 ns after its clock at the slow corner,
+which leaves about 1.5 ns of logic in the read cycle. The compare is
+therefore split: the exclusive OR with the expected word and a partial OR
+in groups in the read cycle, registered per group, and the first-failure
+record in the next cycle. The datapath's read data registers take no part.
+The BIST_EN pins have no timing check in the kit's Liberty, so their paths
+are bounded by a maximum and a minimum delay, derived below. Every BIST path
+is timed in the func mode at 7.5 ns, with no false or multicycle path.
+
+``u_mbist`` is placed against the SRAM column at the macros' pin edges,
+with each bank's compare beside its macro. About 200 new nets enter the
+pin edges, where Metal1 to Metal4 are blocked over the macros, so the
+congestion there is read at global route before detailed routing.
