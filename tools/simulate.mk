@@ -38,7 +38,7 @@ SIM_SECONDS := 300
 sim-bench:
 	$(if $(CASE),,$(error sim-bench needs CASE=NAME, a folder of tests/cases))
 	@test -f tests/cases/$(CASE)/ops.hex || { echo "sim-bench: no case tests/cases/$(CASE)"; exit 1; }
-	@mkdir -p $(SIM_DIR)
+	@mkdir -p $(dir $(SIM_DIR)/bench_$(CASE).log)
 	timeout $(SIM_SECONDS) $(SIMULATOR) --top $(BENCH_TOP) $(SIM_OPTIONS) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
 		$(RTL_FILES) $(BENCH_FILES) +case=$(CASE) +period_ns=$(BENCH_PERIOD) \
 		> $(SIM_DIR)/bench_$(CASE).log 2> $(SIM_DIR)/bench_$(CASE).err; \

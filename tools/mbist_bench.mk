@@ -1,0 +1,294 @@
+# ==========================================================================
+# mbist_bench.mk
+# Release 1.3 MBIST testbench and its mutants
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Sources
+# --------------------------------------------------------------------------
+
+MBIST_DIR        ?= $(BUILD)/mbist_bench
+MBIST_DESIGN     := designs/combiner_equalizer_1_3.json
+MBIST_RTL        := $(shell $(PYTHON) -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(MBIST_DESIGN) 2>/dev/null)
+MBIST_PERIOD     := $(shell $(PYTHON) -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" $(MBIST_DESIGN) 2>/dev/null)
+
+# Release 1.2 runs beside 1.3 as the reference of the traffic, with every
+# module and package renamed, so the two can share one simulation.
+MBIST_REFERENCE_DESIGN := designs/combiner_equalizer_1_2.json
+MBIST_REFERENCE_FILES  := $(shell $(PYTHON) -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(MBIST_REFERENCE_DESIGN) 2>/dev/null)
+MBIST_REFERENCE_DIR    := $(MBIST_DIR)/reference
+MBIST_REFERENCE_RTL    := $(addprefix $(MBIST_REFERENCE_DIR)/,$(MBIST_REFERENCE_FILES))
+
+# The fault model replaces the kit's SRAM model under the macro's own name.
+MBIST_BENCH      := tb/release_1_3/mbist_bench_pkg.sv tb/release_1_3/sram_fault_model.sv \
+                    tb/release_1_3/mbist_checks.sv tb/release_1_3/mbist_tb.sv
+MBIST_TOP        := mbist_tb
+MBIST_MODELS     := $(KIT_CELL_MODELS)
+MBIST_TESTS      := good_banks faults_low faults_high fault_mixes start_at_release release_abort axi_reset_abort
+
+# three runs at a time, each using a little over one core
+MBIST_JOBS       := 3
+MBIST_SIMULATOR  := poppy sim --threads 1 --build-threads 1
+MBIST_SECONDS    := 120
+
+.PHONY: mbist-reference mbist-bench mbist-bench-bad mbist-mutant-sources mbist-mutant-copies
+
+# --------------------------------------------------------------------------
+# Reference
+# --------------------------------------------------------------------------
+
+mbist-reference:
+	@test -f $(MBIST_REFERENCE_DESIGN) -a -n "$(MBIST_REFERENCE_FILES)" \
+		|| { echo "mbist-reference: no file list in $(MBIST_REFERENCE_DESIGN)"; exit 1; }
+	@rm -rf $(MBIST_REFERENCE_DIR)
+	@names=$$(sed -nE 's/^[[:space:]]*(module|package)[[:space:]]+([A-Za-z_][A-Za-z0-9_]*).*/\2/p' \
+		$(MBIST_REFERENCE_FILES) | sort -u | paste -sd '|'); \
+	test -n "$$names" || { echo "mbist-reference: no module found"; exit 1; }; \
+	for file in $(MBIST_REFERENCE_FILES); do \
+	  mkdir -p $(MBIST_REFERENCE_DIR)/$$(dirname $$file); \
+	  sed -E "s/\b($$names)\b/reference_\1/g" $$file > $(MBIST_REFERENCE_DIR)/$$file || exit 1; \
+	done
+	@grep -q '^module reference_combiner_equalizer' $(MBIST_REFERENCE_DIR)/rtl/release_1_2/combiner_equalizer.sv \
+		|| { echo "mbist-reference: top not renamed"; exit 1; }
+
+# --------------------------------------------------------------------------
+# Runs
+# --------------------------------------------------------------------------
+
+# $(call mbist_runs,FOLDER,RTL FILES) runs every test, four at a time, and
+# ends with the count of failed runs in FOLDER/failed. A run passes when the
+# simulator exits 0 within the time limit, no line says BENCH FAIL and the
+# last line is BENCH PASS.
+define mbist_runs
+@mkdir -p $(1)
+@rm -f $(1)/failed $(1)/*.log $(1)/*.err $(1)/*.status
+@printf '%s\n' $(MBIST_TESTS) | xargs -P $(MBIST_JOBS) -I NAME sh -c '\
+  timeout $(MBIST_SECONDS) $(MBIST_SIMULATOR) --top $(MBIST_TOP) $(SIM_OPTIONS) $(MBIST_MODELS) $(2) \
+    $(MBIST_REFERENCE_RTL) $(MBIST_BENCH) +test=NAME +period_ns=$(MBIST_PERIOD) \
+    > $(1)/NAME.log 2> $(1)/NAME.err; echo $$? > $(1)/NAME.status'
+@failed=0; \
+for name in $(MBIST_TESTS); do \
+  log=$(1)/$$name.log; status=$$(cat $(1)/$$name.status 2>/dev/null || echo none); \
+  if [ "$$status" = 0 ] && ! grep -q 'BENCH FAIL' $$log && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+    echo "PASS $$name"; \
+  else \
+    echo "FAIL $$name, exit $$status"; \
+    grep -m 8 -E '^(ERROR|FAIL)' $$log | sed 's/^/    /'; \
+    grep -m 3 -iE 'error' $(1)/$$name.err | sed 's/^/    /'; \
+    tail -n 1 $$log | sed 's/^/    /'; \
+    failed=$$((failed + 1)); \
+  fi; \
+done; \
+echo $$failed > $(1)/failed
+endef
+
+mbist-bench: mbist-reference
+	@test -f $(MBIST_DESIGN) -a -n "$(MBIST_RTL)" -a -n "$(MBIST_PERIOD)" \
+		|| { echo "mbist-bench: no file list or clock in $(MBIST_DESIGN)"; exit 1; }
+	$(call mbist_runs,$(MBIST_DIR)/bench,$(MBIST_RTL))
+	@for name in $(MBIST_TESTS); do \
+	  echo "$$name:"; grep -E '^(PASS|FAIL) ' $(MBIST_DIR)/bench/$$name.log | sed 's/^/    /'; \
+	done
+	@failed=$$(cat $(MBIST_DIR)/bench/failed); \
+	if [ "$$failed" != 0 ]; then echo "mbist-bench: $$failed runs failed"; exit 1; fi; \
+	echo "mbist-bench: all runs pass"
+
+# --------------------------------------------------------------------------
+# Mutants
+# --------------------------------------------------------------------------
+
+# Each mutant is a copy of the RTL with one MBIST function changed by a sed
+# script, which must change exactly the given number of lines. A mutant is
+# killed when some named check or run fails that passes on the unchanged
+# RTL, so that a failure of the RTL itself kills nothing.
+MBIST_MUTANTS := men_held_at_exit enable_falls_with_men bist_clock_without_busy sram_clock_without_test \
+                 hold_released_early fail_group_dropped lowest_bit_off_by_one multiple_flag_wrong \
+                 record_overwritten element_order down_as_up checkerboard_odd_not_inverted \
+                 last_element_skipped start_at_release_accepted start_accepted_while_busy \
+                 start_without_byte_strobe results_refused_in_reset bist_write_mask_off hold_ignored
+
+# enables
+MBIST_FILE_men_held_at_exit := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_men_held_at_exit := 1
+define MBIST_SED_men_held_at_exit
+s/^\( *assign active *= busy\) & ~stopped &/\1 \& ~(stopped \& ~bist_enable) \&/
+endef
+
+MBIST_FILE_enable_falls_with_men := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_enable_falls_with_men := 1
+define MBIST_SED_enable_falls_with_men
+s/^\( *bist_enable *<= launch | (bist_enable & ~stopped\));/\1 \& ~stop);/
+endef
+
+MBIST_FILE_bist_clock_without_busy := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_bist_clock_without_busy := 1
+define MBIST_SED_bist_clock_without_busy
+s/^\( *assign clock_enable = \)busy | /\1/
+endef
+
+MBIST_FILE_sram_clock_without_test := rtl/release_1_3/delay_line.sv
+MBIST_LINES_sram_clock_without_test := 1
+define MBIST_SED_sram_clock_without_test
+s/(step | bist_active)/(step)/
+endef
+
+MBIST_FILE_hold_released_early := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_hold_released_early := 2
+define MBIST_SED_hold_released_early
+s/^\( *assign hold = launch | (busy & \)~exit_done);/\1~stopped);/
+s/^\( *busy *<= \)hold;/\1launch | (busy \& ~exit_done);/
+endef
+
+MBIST_FILE_hold_ignored := rtl/release_1_3/core_reset_sync.sv
+MBIST_LINES_hold_ignored := 1
+define MBIST_SED_hold_ignored
+s/^\( *second_stage *<= first_stage\) & ~hold;/\1;/
+endef
+
+# compare
+MBIST_FILE_fail_group_dropped := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_fail_group_dropped := 1
+define MBIST_SED_fail_group_dropped
+s/^\( *assign fail_now = read_stage\[1\] & \)(half\[0\]\.fail | half\[1\]\.fail);/\1half[0].fail;/
+endef
+
+MBIST_FILE_lowest_bit_off_by_one := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_lowest_bit_off_by_one := 1
+define MBIST_SED_lowest_bit_off_by_one
+s/^\( *assign lowest *= half\[0\]\.fail ? {1'b0, half\[0\]\.lowest}\) :/\1 + 5'd1 :/
+endef
+
+MBIST_FILE_multiple_flag_wrong := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_multiple_flag_wrong := 1
+define MBIST_SED_multiple_flag_wrong
+s/^\( *assign multiple = half\[0\]\.multiple | half\[1\]\.multiple\) | (half\[0\]\.fail & half\[1\]\.fail);/\1;/
+endef
+
+MBIST_FILE_record_overwritten := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_record_overwritten := 1
+define MBIST_SED_record_overwritten
+s/^\( *assign track *= \)~fail_any\[bank\] & ~fail_now;/\1~fail_now;/
+endef
+
+# sequence
+MBIST_FILE_element_order := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_element_order := 2
+define MBIST_SED_element_order
+s/^\( *5'd5, 5'd6, 5'd15, 5'd16: *element_of = \)3'd3;/\13'd4;/
+s/^\( *5'd7, 5'd8, 5'd17, 5'd18: *element_of = \)3'd4;/\13'd3;/
+endef
+
+MBIST_FILE_down_as_up := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_down_as_up := 1
+define MBIST_SED_down_as_up
+s/^\( *3'd3, 3'd4: *address_of = \){operation\[8\], ~operation\[7:1\]};/\1{~operation[8], operation[7:1]};/
+endef
+
+MBIST_FILE_checkerboard_odd_not_inverted := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_checkerboard_odd_not_inverted := 2
+define MBIST_SED_checkerboard_odd_not_inverted
+s/^\( *assign data_even = \)(background & ~bist_address\[0\])/\1background/
+s/^\( *assign data_odd *= \)(background & bist_address\[0\])/\11'b0/
+endef
+
+MBIST_FILE_last_element_skipped := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_last_element_skipped := 1
+define MBIST_SED_last_element_skipped
+s/^\( *localparam logic \[12:0\] LAST_OPERATION = \)13'd5119;/\113'd4863;/
+endef
+
+MBIST_FILE_start_at_release_accepted := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_start_at_release_accepted := 1
+define MBIST_SED_start_at_release_accepted
+s/^\( *assign launch *= take\) & core_in_reset;/\1;/
+endef
+
+# AXI slave and SRAM wrapper
+MBIST_FILE_start_accepted_while_busy := rtl/release_1_3/axi_regs.sv
+MBIST_LINES_start_accepted_while_busy := 1
+define MBIST_SED_start_accepted_while_busy
+s/(write_self_test & (~core_in_reset | mbist_busy))/(write_self_test \& ~core_in_reset)/
+endef
+
+MBIST_FILE_start_without_byte_strobe := rtl/release_1_3/axi_regs.sv
+MBIST_LINES_start_without_byte_strobe := 1
+define MBIST_SED_start_without_byte_strobe
+s/^\( *mbist_start <= write_accepted & write_self_test & write_data\[0\]\) & write_strobe\[0\];/\1;/
+endef
+
+MBIST_FILE_results_refused_in_reset := rtl/release_1_3/axi_regs.sv
+MBIST_LINES_results_refused_in_reset := 1
+define MBIST_SED_results_refused_in_reset
+s/(read_status & ~read_self_test & core_in_reset)/(read_status \& core_in_reset)/
+endef
+
+MBIST_FILE_bist_write_mask_off := rtl/release_1_3/sram_2p_256x32.sv
+MBIST_LINES_bist_write_mask_off := 1
+define MBIST_SED_bist_write_mask_off
+s/^\( *\.A_BIST_BM *\)({32{1'b1}})/\1({32{1'b0}})/
+endef
+
+# failed checks of one bench folder, one line per run and check
+define mbist_failures
+for name in $(MBIST_TESTS); do \
+  log=$(1)/$$name.log; \
+  if [ ! -s $$log ] || ! grep -q '^test ' $$log; then echo "$$name: no run"; continue; fi; \
+  grep -q '^BENCH ' $$log || echo "$$name: no verdict, exit $$(cat $(1)/$$name.status 2>/dev/null)"; \
+  grep -E '^FAIL ' $$log | sed -E "s/ \([0-9]+ of [0-9]+ checks\)$$//; s/^/$$name: /"; \
+done | sort -u
+endef
+
+mbist-mutant-sources:
+	@rm -rf $(MBIST_DIR)/mutants
+	@mkdir -p $(MBIST_DIR)/mutants
+
+mbist-mutant-copies: mbist-mutant-sources
+	$(foreach mutant,$(MBIST_MUTANTS),$(file >$(MBIST_DIR)/mutants/$(mutant).sed,$(MBIST_SED_$(mutant))))
+	@for mutant in $(MBIST_MUTANTS); do \
+	  mkdir -p $(MBIST_DIR)/mutants/$$mutant && cp -R rtl $(MBIST_DIR)/mutants/$$mutant/ || exit 1; \
+	done
+	@status=0; \
+	$(foreach mutant,$(MBIST_MUTANTS), \
+	  copy=$(MBIST_DIR)/mutants/$(mutant)/$(MBIST_FILE_$(mutant)); \
+	  sed -f $(MBIST_DIR)/mutants/$(mutant).sed $(MBIST_FILE_$(mutant)) > $$copy || status=1; \
+	  changed=$$(diff $(MBIST_FILE_$(mutant)) $$copy | grep -c '^>'); \
+	  if [ "$$changed" != "$(MBIST_LINES_$(mutant))" ]; then \
+	    echo "mbist-bench-bad: mutant $(mutant) changes $$changed lines of $(MBIST_FILE_$(mutant)), not $(MBIST_LINES_$(mutant))"; \
+	    status=1; \
+	  fi;) \
+	exit $$status
+
+mbist-bench-bad: mbist-reference mbist-mutant-copies
+	@test -f $(MBIST_DESIGN) -a -n "$(MBIST_RTL)" -a -n "$(MBIST_PERIOD)" \
+		|| { echo "mbist-bench-bad: no file list or clock in $(MBIST_DESIGN)"; exit 1; }
+	@echo "unchanged RTL:"
+	$(call mbist_runs,$(MBIST_DIR)/baseline,$(MBIST_RTL))
+	@$(call mbist_failures,$(MBIST_DIR)/baseline) > $(MBIST_DIR)/baseline/failures
+	@if grep -q 'no run' $(MBIST_DIR)/baseline/failures; then \
+	  echo "mbist-bench-bad: the unchanged RTL does not run"; exit 1; fi
+	@printf '%s\n' $(foreach mutant,$(MBIST_MUTANTS),$(addprefix $(mutant):,$(MBIST_TESTS))) | \
+	xargs -P $(MBIST_JOBS) -I PAIR sh -c '\
+	  mutant=$${1%%:*}; name=$${1##*:}; folder=$(MBIST_DIR)/mutants/$$mutant/runs; mkdir -p $$folder; \
+	  timeout $(MBIST_SECONDS) $(MBIST_SIMULATOR) --top $(MBIST_TOP) $(SIM_OPTIONS) $(MBIST_MODELS) \
+	    $(addprefix $(MBIST_DIR)/mutants/$$mutant/,$(MBIST_RTL)) $(MBIST_REFERENCE_RTL) $(MBIST_BENCH) \
+	    +test=$$name +period_ns=$(MBIST_PERIOD) > $$folder/$$name.log 2> $$folder/$$name.err; \
+	  echo $$? > $$folder/$$name.status' sh PAIR
+	@survivors=0; broken=0; \
+	for mutant in $(MBIST_MUTANTS); do \
+	  folder=$(MBIST_DIR)/mutants/$$mutant/runs; \
+	  $(call mbist_failures,$$folder) > $$folder/failures; \
+	  comm -13 $(MBIST_DIR)/baseline/failures $$folder/failures > $$folder/new_failures; \
+	  if grep -q 'no run' $$folder/failures; then \
+	    echo "mutant $$mutant: does not build or run"; grep -m 3 -i error $$folder/*.err | sed 's/^/    /'; \
+	    broken=$$((broken + 1)); \
+	  elif [ -s $$folder/new_failures ]; then \
+	    echo "mutant $$mutant: killed, $$(wc -l < $$folder/new_failures) new failures"; \
+	    head -n 3 $$folder/new_failures | sed 's/^/    /'; \
+	  else \
+	    echo "mutant $$mutant: SURVIVES, every check that passes on the RTL passes"; \
+	    survivors=$$((survivors + 1)); \
+	  fi; \
+	done; \
+	if [ $$broken -ne 0 ]; then echo "mbist-bench-bad: $$broken mutants do not run"; exit 1; fi; \
+	if [ $$survivors -ne 0 ]; then echo "mbist-bench-bad: $$survivors mutants pass the bench"; exit 1; fi; \
+	echo "mbist-bench-bad: every mutant fails the bench"
