@@ -31,6 +31,7 @@ $(1): FORCE | $(4)
 endef
 
 include tools/tools.mk
+include tools/mbist_bench.mk
 
 # --------------------------------------------------------------------------
 # Synthesis
