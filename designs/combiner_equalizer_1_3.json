@@ -78,9 +78,10 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/release_1_2.mk",
+    "config": "flow/release_1_3.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func.sdc",
+      "constraints/release_1_3/bist.sdc"
     ]
   },
   "goal": {
