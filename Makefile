@@ -64,6 +64,8 @@ include flow/power.mk
 include flow/eco.mk
 include flow/release_1_2.mk
 include flow/release_1_2_handoff.mk
+include flow/release_1_3.mk
+include flow/release_1_3_handoff.mk
 
 # --------------------------------------------------------------------------
 # Equivalence

@@ -226,11 +226,11 @@ def read_arcs(path):
 
 
 # one row for each arc, at the table and point of its largest difference
-def compare_models(reference, candidate):
+def compare_models(reference, candidate, labels=("1.1", "1.2")):
     rows = []
     for key in sorted(set(reference) | set(candidate), key=pin_order(reference, candidate)):
         if key not in reference or key not in candidate:
-            rows.append((key, "only in " + ("1.1" if key in reference else "1.2"), None, None, None))
+            rows.append((key, "only in " + (labels[0] if key in reference else labels[1]), None, None, None))
             continue
         worst = None
         for name in TABLES:
@@ -364,7 +364,7 @@ def main():
     try:
         for model, suffix in MODELS.items():
             paths = [os.path.join(folder, arguments.top + suffix) for folder in (arguments.reference_dir, arguments.candidate_dir)]
-            rows = compare_models(read_arcs(paths[0]), read_arcs(paths[1]))
+            rows = compare_models(read_arcs(paths[0]), read_arcs(paths[1]), labels)
             results[model] = (paths, rows)
             compared = [row for row in rows if row[2] is not None]
             worst = max((abs(row[4] - row[3]) for row in compared), default=0.0)

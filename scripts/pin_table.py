@@ -67,8 +67,9 @@ def find_notch(text, scale, die):
 
 
 def read_pin(entry, scale):
-    name  = entry.split()[0]
-    use   = re.search(r"\+ USE (\w+)", entry)
+    name      = entry.split()[0]
+    use       = re.search(r"\+ USE (\w+)", entry)
+    direction = re.search(r"\+ DIRECTION (\w+)", entry)
     ports = re.split(r"\+ PORT\b", entry)[1:] or [entry]
 
     shapes = []
@@ -87,9 +88,10 @@ def read_pin(entry, scale):
     if not shapes:
         raise TableError(f"pin {name} has no shape")
     return {
-        "name":   name,
-        "use":    use.group(1) if use else "SIGNAL",
-        "shapes": shapes,
+        "name":      name,
+        "use":       use.group(1) if use else "SIGNAL",
+        "direction": direction.group(1) if direction else "-",
+        "shapes":    shapes,
     }
 
 
@@ -255,6 +257,16 @@ def render(design, path):
     return "\n".join(out) + "\n"
 
 
+# Every pin in the order of the DEF, with its shapes, for a comparison of
+# two layouts line by line
+def pin_list(design):
+    out = []
+    for pin in design["pins"]:
+        out.append(f"PIN {pin['name']} {pin['direction']} {pin['use']}")
+        out += [f"  {layer} {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}" for layer, x0, y0, x1, y1 in pin["shapes"]]
+    return "\n".join(out) + "\n"
+
+
 def update(path, block):
     text = open(path).read()
     start = text.find(BEGIN_MARK)
@@ -273,10 +285,17 @@ def main():
     parser = argparse.ArgumentParser(description="Pin tables by side from a placed DEF")
     parser.add_argument("def_file")
     parser.add_argument("--update", metavar="RST", help="replace the pin table block of this file")
+    parser.add_argument("--list", metavar="PATH", help="write every pin and shape in the order of the DEF instead")
     arguments = parser.parse_args()
 
     try:
-        block = render(read_def(arguments.def_file), arguments.def_file)
+        design = read_def(arguments.def_file)
+        if arguments.list:
+            with open(arguments.list, "w") as stream:
+                stream.write(pin_list(design))
+            print(f"pin_table: {len(design['pins'])} pins of {arguments.def_file} listed in {arguments.list}")
+            return 0
+        block = render(design, arguments.def_file)
         if arguments.update:
             update(arguments.update, block)
         else:

@@ -9,6 +9,8 @@ import re
 import sys
 
 SCAN_FLOP   = re.compile(r"sg13g2_sdfrbpq?_\d+$")
+REGISTER    = re.compile(r"sg13g2_(s?df\w+|dl[hl]\w+)_\d+$")
+TIE         = re.compile(r"sg13g2_tie\w*$")
 BUFFER      = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_\d+)$")
 INVERTER    = re.compile(r"sg13g2_inv_\d+$")
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
@@ -115,7 +117,7 @@ def connections(body, offset):
                 continue
             depth += {"(": 1, ")": -1}.get(body[end], 0)
             end   += 1
-        yield match.group(1), body[match.end():end - 1], offset + match.end(), offset + end - 1
+        yield match.group(1), body[match.end():end - 1], offset + match.end(), offset + end - 1, offset + match.start()
         position = end
 
 
@@ -126,6 +128,8 @@ class Netlist:
             self.text = handle.read()
         self.cells   = {}
         self.spans   = {}
+        self.pins    = {}
+        self.masters = {}
         self.loads   = {}
         self.drivers = {}
         self.alias   = {}
@@ -166,7 +170,9 @@ class Netlist:
         name   = match.group(2).removeprefix("\\")
         pins   = {}
         spans  = {}
-        for pin, text, pin_start, pin_end in connections(match.group(3), body_start):
+        whole  = {}
+        for pin, text, pin_start, pin_end, dot in connections(match.group(3), body_start):
+            whole[pin] = (dot, pin_end + 1)
             text = text.strip()
             if not text:
                 continue
@@ -177,8 +183,10 @@ class Netlist:
                 continue
             for bit, net in enumerate(reversed(names)):
                 pins[f"{pin}[{bit}]"] = net
-        self.cells[name] = (master, pins)
-        self.spans[name] = spans
+        self.cells[name]   = (master, pins)
+        self.spans[name]   = spans
+        self.pins[name]    = whole
+        self.masters[name] = (start + leading + match.start(1), start + leading + match.end(1))
 
     def resolve(self, net):
         seen = set()
@@ -276,6 +284,135 @@ def trace(netlist, count):
 
 
 # --------------------------------------------------------------------------
+# Targets of the chains
+# --------------------------------------------------------------------------
+
+def balanced(lengths, balance):
+    return max(lengths) <= min(lengths) * (1 + balance)
+
+
+# A flop whose D comes from an asynchronous input through buffers or
+# inverters, or from a constant, is the first stage of a synchronizer.
+def first_stage(netlist, flop, ports):
+    sources = {netlist.resolve(port) for port in ports}
+    net     = netlist.cells[flop][1].get("D")
+    seen    = set()
+    while net is not None:
+        if net in sources:
+            return True
+        if net in seen:
+            return False
+        seen.add(net)
+        drivers = netlist.drivers.get(net, [])
+        if len(drivers) != 1:
+            return False
+        master, pins = netlist.cells[drivers[0][0]]
+        if TIE.match(master):
+            return True
+        if not (BUFFER.match(master) or INVERTER.match(master)) or "A" not in pins:
+            return False
+        net = pins["A"]
+    return True
+
+
+def unit_registers(netlist, unit):
+    return sorted(name for name, (master, _) in netlist.cells.items()
+                  if REGISTER.match(master) and name.startswith(unit + "."))
+
+
+def check(netlist, chains, balance, units, ports):
+    faults  = []
+    lengths = [len(order) for order, _ in chains]
+    if balance is not None:
+        if balanced(lengths, balance):
+            print(f"scan chains: {min(lengths)} to {max(lengths)} flops, within {balance:.0%} of the shortest")
+        else:
+            faults.append(f"chains of {min(lengths)} to {max(lengths)} flops differ by more than {balance:.0%}")
+    placed = {flop for order, _ in chains for flop in order}
+    for unit in units:
+        registers = unit_registers(netlist, unit)
+        outside   = [name for name in registers if name not in placed]
+        if not registers:
+            faults.append(f"no register of {unit} in the netlist")
+        elif outside:
+            faults.append(f"{len(outside)} of the {len(registers)} registers of {unit} on no chain, the first {outside[0]}")
+        else:
+            print(f"scan chains: every one of the {len(registers)} registers of {unit} is on a chain")
+    if ports:
+        ends = [(chain, order[-1]) for chain, (order, _) in enumerate(chains) if first_stage(netlist, order[-1], ports)]
+        for chain, flop in ends:
+            faults.append(f"chain {chain} ends on {flop}, the first stage of a synchronizer of {' or '.join(ports)}")
+        if not ends:
+            print(f"scan chains: no chain ends on the first stage of a synchronizer of {' or '.join(ports)}")
+    return faults
+
+
+# --------------------------------------------------------------------------
+# Broken copies
+# --------------------------------------------------------------------------
+
+# text edits as (start, end, new text), applied from the end of the text
+def write_edited(netlist, edits, path):
+    text = netlist.text
+    for start, end, replacement in sorted(edits, reverse=True):
+        text = text[:start] + replacement + text[end:]
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+def scan_input(netlist, flop):
+    start, end = netlist.spans[flop][SCAN_INPUT]
+    return netlist.text[start:end]
+
+
+# A run of flops in the middle of chain 0 moves into the middle of chain 1,
+# the shortest run that breaks the balance.
+def write_unbalanced(netlist, chains, balance, path):
+    first, second = chains[0][0], chains[1][0]
+    lengths = [len(order) for order, _ in chains]
+    start   = len(first) // 4
+    moved   = next((count for count in range(1, len(first) // 2)
+                    if not balanced([len(first) - count, len(second) + count] + lengths[2:], balance)), None)
+    if moved is None:
+        raise TraceError("no run of chain 0 breaks the balance")
+    after = second[len(second) // 2]
+    edits = [(*netlist.spans[first[start + moved]][SCAN_INPUT], scan_input(netlist, first[start])),
+             (*netlist.spans[first[start]][SCAN_INPUT], scan_input(netlist, after)),
+             (*netlist.spans[after][SCAN_INPUT], scan_input(netlist, first[start + moved]))]
+    write_edited(netlist, edits, path)
+    print(f"scan chains: {path}: {moved} flops from {first[start]} on move from chain 0 to chain 1, "
+          f"ahead of {after}")
+
+
+# The last flop of chain 0 samples the first asynchronous input.
+def write_synchronizer_end(netlist, chains, ports, path):
+    flop = chains[0][0][-1]
+    if "D" not in netlist.spans[flop]:
+        raise TraceError(f"{flop} has no D connection to replace")
+    write_edited(netlist, [(*netlist.spans[flop]["D"], ports[0])], path)
+    print(f"scan chains: {path}: {flop}, the end of chain 0, samples {ports[0]}")
+
+
+# The first register of the unit that is followed by a flop on its chain
+# becomes a plain flop of the same drive, and the flop after it takes its
+# scan input, so that the chain passes it by.
+def write_unscanned(netlist, chains, unit, path):
+    following = {order[at]: order[at + 1] for order, _ in chains for at in range(len(order) - 1)}
+    flop = next((name for name in unit_registers(netlist, unit) if name in following), None)
+    if flop is None:
+        raise TraceError(f"no register of {unit} is followed by a flop on its chain")
+    master = netlist.cells[flop][0]
+    plain  = master.replace("_sdf", "_df", 1)
+    spans  = sorted(netlist.pins[flop].items(), key=lambda item: item[1])
+    kept   = [netlist.text[start:end] for pin, (start, end) in spans if pin not in (SCAN_INPUT, "SCE")]
+    edits  = [(*netlist.masters[flop], plain),
+              (*netlist.spans[following[flop]][SCAN_INPUT], scan_input(netlist, flop)),
+              (spans[0][1][0], spans[-1][1][1], ",\n    ".join(kept))]
+    write_edited(netlist, edits, path)
+    print(f"scan chains: {path}: {flop} becomes {plain}, and {following[flop]} takes its scan input")
+
+
+# --------------------------------------------------------------------------
 # Broken copy
 # --------------------------------------------------------------------------
 
@@ -310,13 +447,35 @@ def main():
     parser.add_argument("--broken", metavar="PATH",
                         help="also write a copy of the netlist with one chain broken")
     parser.add_argument("--broken-chain", type=int, default=3)
+    parser.add_argument("--balance", type=float,
+                        help="longest chain at most this fraction longer than the shortest")
+    parser.add_argument("--unit", action="append", default=[],
+                        help="instance prefix whose every register must be on a chain")
+    parser.add_argument("--async-inputs", nargs="+", default=[],
+                        help="asynchronous input ports, whose synchronizers' first stages end no chain")
+    parser.add_argument("--unbalanced", metavar="PATH", help="also write a copy whose chains 0 and 1 break the balance")
+    parser.add_argument("--synchronizer-end", metavar="PATH",
+                        help="also write a copy whose chain 0 ends on a flop that samples the first asynchronous input")
+    parser.add_argument("--unscanned", metavar="PATH",
+                        help="also write a copy with one register of the first unit taken off its chain")
     arguments = parser.parse_args()
 
+    faults = []
     try:
         netlist = Netlist(arguments.netlist, arguments.top)
         chains  = trace(netlist, arguments.chains)
         if arguments.broken:
             write_broken(netlist, chains, arguments.broken_chain, arguments.broken)
+        if arguments.unbalanced:
+            write_unbalanced(netlist, chains, 0.10 if arguments.balance is None else arguments.balance,
+                             arguments.unbalanced)
+        if arguments.synchronizer_end:
+            write_synchronizer_end(netlist, chains, arguments.async_inputs or ["rst_n"], arguments.synchronizer_end)
+        if arguments.unscanned:
+            if not arguments.unit:
+                raise TraceError("--unscanned needs a --unit")
+            write_unscanned(netlist, chains, arguments.unit[0], arguments.unscanned)
+        faults = check(netlist, chains, arguments.balance, arguments.unit, arguments.async_inputs)
     except (OSError, TraceError) as error:
         print(f"scan chains: {error}", file=sys.stderr)
         return 1
@@ -331,7 +490,9 @@ def main():
         polarity = "inverting" if parity else "non-inverting"
         print(f"scan chains: chain {chain} has {len(order)} flops, {polarity}")
     print(f"scan chains: {sum(len(order) for order, _ in chains)} flops on {arguments.chains} chains")
-    return 0
+    for fault in faults:
+        print(f"scan chains: {fault}", file=sys.stderr)
+    return 1 if faults else 0
 
 
 if __name__ == "__main__":
