@@ -72,7 +72,9 @@ settings to their reset values, and the specification's section on resets
 RTL freeze: the 1.0 RTL is frozen at `dcc1add` and unchanged. The 1.1 RTL
 is the 1.0 RTL with `eco/01_rtl.patch`. The 1.2 RTL (`rtl/release_1_2/`
 with the unchanged files of `rtl/`) is frozen at `5c6043c`, before its
-closure runs.
+closure runs. The 1.3 RTL (`rtl/release_1_3/` with the 1.2 and 1.0 files
+that `designs/combiner_equalizer_1_3.json` names) is frozen at `3112d18`,
+before its closure runs.
 
 Open: the hand-off views have been read by the minimal top of
 `make handoff-check` only, not by the modem top, and 331 of the 338
