@@ -34,6 +34,7 @@ SIM_OPTIONS := -DFUNCTIONAL -nospecify
 # when the simulator ends cleanly within the time limit and the last line
 # that the bench prints is BENCH PASS.
 SIM_SECONDS := 300
+SIM_NETLIST_SECONDS := 1200
 
 sim-bench:
 	$(if $(CASE),,$(error sim-bench needs CASE=NAME, a folder of tests/cases))
@@ -47,5 +48,31 @@ sim-bench:
 	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(SIM_DIR)/bench_$(CASE).log)" != "BENCH PASS" ]; then \
 		tail -n 20 $(SIM_DIR)/bench_$(CASE).err; \
 		echo "sim-bench: case $(CASE) failed, exit $$status"; \
+		exit 1; \
+	fi
+
+# --------------------------------------------------------------------------
+# One bench case on a netlist
+# --------------------------------------------------------------------------
+
+.PHONY: sim-bench-netlist
+
+# The design's bench on a synthesized or final netlist with the kit's cell
+# and SRAM models, without their timing. Scan inputs stay as the bench
+# drives them. CASES is the case folder with its closing slash.
+sim-bench-netlist:
+	$(if $(NETLIST),,$(error sim-bench-netlist needs NETLIST=FILE))
+	$(if $(CASE),,$(error sim-bench-netlist needs CASE=NAME))
+	@test -f $(NETLIST) || { echo "sim-bench-netlist: no netlist $(NETLIST)"; exit 1; }
+	@test -f $(CASES)$(CASE)/ops.hex || { echo "sim-bench-netlist: no case $(CASES)$(CASE)"; exit 1; }
+	@mkdir -p $(SIM_DIR)
+	timeout $(SIM_NETLIST_SECONDS) $(SIMULATOR) --top $(BENCH_TOP) $(SIM_OPTIONS) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
+		$(NETLIST) $(BENCH_FILES) +case=$(CASE) +cases=$(CASES) +period_ns=$(BENCH_PERIOD) \
+		> $(SIM_DIR)/bench_$(CASE).log 2> $(SIM_DIR)/bench_$(CASE).err; \
+	status=$$?; \
+	tail -n 4 $(SIM_DIR)/bench_$(CASE).log; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(SIM_DIR)/bench_$(CASE).log)" != "BENCH PASS" ]; then \
+		tail -n 20 $(SIM_DIR)/bench_$(CASE).err; \
+		echo "sim-bench-netlist: case $(CASE) failed on $(NETLIST), exit $$status"; \
 		exit 1; \
 	fi
