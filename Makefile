@@ -93,6 +93,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_CHECKS      := lock,design,bench,coverage,mutants
 
 .PHONY: signoff-function signoff-function-eco signoff-function-1.2 signoff-early signoff-early-1.2 equiv-placed equiv-placed-1.2 ci
+.PHONY: signoff-function-1.3 signoff-early-1.3 equiv-placed-1.3 steer-fade-netlists-1.3
 
 # Each sign-off run gets a folder of its own, since a run empties it.
 signoff-function:
@@ -116,10 +117,28 @@ signoff-early-1.2: $(RELEASE_1_2_FLOW_DIR)/placed.def
 equiv-placed-1.2: $(RELEASE_1_2_FLOW_DIR)/placed.v
 	$(RELEASE_1_2_MAKE) equiv EQUIV_NETLIST=$(RELEASE_1_2_FLOW_DIR)/placed.v EQUIV_DIR=$(RELEASE_1_2_DIR)/equiv_placed
 
+signoff-function-1.3: eco-source
+	signoff run $(RELEASE_1_3_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff_function_1.3
+
+signoff-early-1.3: $(RELEASE_1_3_FLOW_DIR)/placed.def
+	signoff run $(RELEASE_1_3_CONFIG) --early $(RELEASE_1_3_FLOW_DIR)/placed.def --out $(BUILD)/signoff_early_1.3
+
+equiv-placed-1.3: $(RELEASE_1_3_FLOW_DIR)/placed.v
+	$(RELEASE_1_3_MAKE) equiv EQUIV_NETLIST=$(RELEASE_1_3_FLOW_DIR)/placed.v EQUIV_DIR=$(RELEASE_1_3_DIR)/equiv_placed
+
+# The locked case that the 1.3 bench leaves to an extra run, on the 1.3
+# synthesized and final netlists
+steer-fade-netlists-1.3: $(RELEASE_1_3_NETLIST) $(RELEASE_1_3_FLOW_DIR)/final.v
+	$(MAKE) sim-bench-netlist DESIGN=$(RELEASE_1_3_DESIGN) NETLIST=$(RELEASE_1_3_NETLIST) CASE=steer_fade \
+	  CASES=tb/release_1_1/cases/ SIM_DIR=$(RELEASE_1_3_DIR)/netlist_runs/synth
+	$(MAKE) sim-bench-netlist DESIGN=$(RELEASE_1_3_DESIGN) NETLIST=$(RELEASE_1_3_FLOW_DIR)/final.v CASE=steer_fade \
+	  CASES=tb/release_1_1/cases/ SIM_DIR=$(RELEASE_1_3_DIR)/netlist_runs/final
+
 ci:
 	scripts/ci_steps.sh signoff-function flow-place flow-check equiv-placed signoff-early \
 	  signoff-function-eco eco-equiv-synth \
-	  signoff-function-1.2 gating-bench gating-bench-bad flow-place-1.2 equiv-placed-1.2 signoff-early-1.2
+	  signoff-function-1.2 gating-bench gating-bench-bad flow-place-1.2 equiv-placed-1.2 signoff-early-1.2 \
+	  signoff-function-1.3 mbist-bench mbist-bench-bad flow-place-1.3 equiv-placed-1.3 signoff-early-1.3
 
 # The whole sign-off from the netlist to the GDS, then the project's own
 # checks of what the sign-off does not measure.
