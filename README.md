@@ -113,6 +113,17 @@ arithmetic or the equalizer's error path (design review, PR1). Total
 power fell from 66.34 to 53.84 mW; 0.87 mW of the fall lies in unchanged
 units, from the new placement and tree.
 
+The signed figure of 1.2 is too low, and on a true basis 1.2 missed its
+57.0 mW goal by about 3 mW. Releases 1.0 to 1.2 drive each SRAM port's MEN
+and its operation pin from one net, and the sign-off's power charges an
+access enabled on a fraction d of the edges at d squared, where the macro
+takes d. Counted at the macros' clock edges on the workload and priced
+with the macro's typical Liberty (`make sram-power-estimate`), the SRAMs
+of 1.2 draw 12.64 mW where 6.47 mW were signed, so 1.2 draws about
+60.0 mW (design review, MB4). The same estimate gives 65.5 mW for 1.0 and
+70.9 mW for 1.1. Release 1.3 enables each port by MEN alone, which the
+sign-off charges at the access rate.
+
 The outline, pins and pin order, SRAM places, power grid and strap feed
 points are those of 1.1, which `make pins-check-1.2` and
 `make supply-sources-check-1.2` show, and each clock's mean arrival lies
