@@ -24,7 +24,8 @@ MBIST_BENCH      := tb/release_1_3/mbist_bench_pkg.sv tb/release_1_3/sram_fault_
                     tb/release_1_3/mbist_checks.sv tb/release_1_3/mbist_tb.sv
 MBIST_TOP        := mbist_tb
 MBIST_MODELS     := $(KIT_CELL_MODELS)
-MBIST_TESTS      := good_banks faults_low faults_high fault_mixes start_at_release release_abort axi_reset_abort
+MBIST_TESTS      := good_banks faults_low faults_high fault_mixes start_at_release release_abort axi_reset_abort \
+                    test_mode
 
 # three runs at a time, each using a little over one core
 MBIST_JOBS       := 3
@@ -228,6 +229,122 @@ define MBIST_SED_bist_write_mask_off
 s/^\( *\.A_BIST_BM *\)({32{1'b1}})/\1({32{1'b0}})/
 endef
 
+# --------------------------------------------------------------------------
+# Mutants of the sign-off's draw
+# --------------------------------------------------------------------------
+
+# Every self-test mutant that the sign-off of release 1.3 drew, numbered as
+# in its mutants.csv. The sign-off changes one gate of the elaborated design,
+# so each edit below is scoped to the one instance that the draw names.
+MBIST_SIGNOFF_MUTANTS := signoff_0_checkerboard_even_bit_high signoff_4_core_release_bypass_high \
+                         signoff_18_multiple_flag_bank3 signoff_19_read_address_ascending \
+                         signoff_21_read_outside_last_element signoff_25_hold_without_exit \
+                         signoff_28_fail_bit_bank3_inverted signoff_91_read_every_operation \
+                         signoff_93_active_only_at_count_end signoff_96_clear_while_axi_runs \
+                         signoff_100_fail_every_read_bank0 signoff_101_axi_reset_unseen \
+                         signoff_102_bist_write_high
+MBIST_MUTANTS         += $(MBIST_SIGNOFF_MUTANTS)
+
+# 0: the solid/checkerboard term of the even data bits stuck at 1
+MBIST_FILE_signoff_0_checkerboard_even_bit_high := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_signoff_0_checkerboard_even_bit_high := 1
+define MBIST_SED_signoff_0_checkerboard_even_bit_high
+s/^\( *assign data_even = \)(background & ~bist_address\[0\]) ^ inverted;/\11'b1 ^ inverted;/
+endef
+
+# 4: the test-mode input of the release synchronizer's bypass stuck at 1.
+# The first stage also takes the 1 in test mode, where the bypass hides it.
+MBIST_FILE_signoff_4_core_release_bypass_high := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_signoff_4_core_release_bypass_high := 1
+define MBIST_SED_signoff_4_core_release_bypass_high
+s/^\( *\.async_rst_n *\)(rst_n),/\1(rst_n | test_mode),/
+endef
+
+# 18: column 1 inverted in the flags[0] & flags[1] term of the column
+# count, in the upper half of bank 3 only
+MBIST_FILE_signoff_18_multiple_flag_bank3 := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_signoff_18_multiple_flag_bank3 := 3
+define MBIST_SED_signoff_18_multiple_flag_bank3
+s/^\( *function automatic half_result_t half_compare(input logic \[15:0\] difference\));/\1, input logic mutated = 1'b0);/
+s/^\( *half_compare\.multiple = at_least_two(rows) | \)at_least_two(columns);/\1(mutated ? ((columns[0] | columns[1]) \& (columns[2] | columns[3])) | (columns[0] \& ~columns[1]) | (columns[2] \& columns[3]) : at_least_two(columns));/
+s/^\( *half\[1\] *<= half_compare(read_data\[32\*bank + 16 +: 16\] ^ expected\[31:16\]\));/\1, bank == 3);/
+endef
+
+# 19: the case item of elements 1 and 2 never taken in the address of the
+# compared read, which then counts up as in elements 0 and 5
+MBIST_FILE_signoff_19_read_address_ascending := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_signoff_19_read_address_ascending := 1
+define MBIST_SED_signoff_19_read_address_ascending
+s/^\( *assign read_address *= \)address_of(count\[8:0\], read_element);/\1(read_element == 3'd3 || read_element == 3'd4) ? {count[8], ~count[7:1]} : count[7:0];/
+endef
+
+# 21: the last element's term of the read enable inverted
+MBIST_FILE_signoff_21_read_outside_last_element := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_signoff_21_read_outside_last_element := 1
+define MBIST_SED_signoff_21_read_outside_last_element
+s/^\( *assign bist_read  = active & (\)(element == 3'd5) |/\1~(element == 3'd5) |/
+endef
+
+# 25: ~exit_done stuck at 0 in the hold, which is also the next BUSY
+MBIST_FILE_signoff_25_hold_without_exit := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_signoff_25_hold_without_exit := 1
+define MBIST_SED_signoff_25_hold_without_exit
+s/^\( *assign hold = launch | (busy & \)~exit_done);/\11'b0);/
+endef
+
+# 28: the output of bank 3's FAIL register inverted at every load, its own
+# next state included, written as the register holding the inverse
+MBIST_FILE_signoff_28_fail_bit_bank3_inverted := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_signoff_28_fail_bit_bank3_inverted := 1
+define MBIST_SED_signoff_28_fail_bit_bank3_inverted
+s/^\( *fail_any\[bank\] <= \)\(~clear & (fail_any\[bank\] | fail_now)\);/\1(bank == 3) ^ (\2);/
+endef
+
+# 91: the operation term of the read enable stuck at 1
+MBIST_FILE_signoff_91_read_every_operation := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_signoff_91_read_every_operation := 1
+define MBIST_SED_signoff_91_read_every_operation
+s/^\( *assign bist_read  = active & \)((element == 3'd5) | (paired & ~next_operation\[0\]));/\11'b1;/
+endef
+
+# 93: the end-of-count term of the access window inverted
+MBIST_FILE_signoff_93_active_only_at_count_end := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_signoff_93_active_only_at_count_end := 1
+define MBIST_SED_signoff_93_active_only_at_count_end
+s/^\( *assign active *= busy & ~stopped & \)~(&next_operation);/\1(\&next_operation);/
+endef
+
+# 96: the AXI reset inverted in the clear of the idle unit
+MBIST_FILE_signoff_96_clear_while_axi_runs := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_signoff_96_clear_while_axi_runs := 1
+define MBIST_SED_signoff_96_clear_while_axi_runs
+s/^\( *assign clear *= take | (\)axi_in_reset & ~busy)/\1~axi_in_reset \& ~busy)/
+endef
+
+# 100: the compare term of bank 0's fail stuck at 1
+MBIST_FILE_signoff_100_fail_every_read_bank0 := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_signoff_100_fail_every_read_bank0 := 1
+define MBIST_SED_signoff_100_fail_every_read_bank0
+s/^\( *assign fail_now = read_stage\[1\] & (\)half\[0\]\.fail | half\[1\]\.fail);/\1(bank == 0) | half[0].fail | half[1].fail);/
+endef
+
+# 101: the second stage of the unit's AXI reset synchronizer stuck at 1.
+# Out of test mode both stages then hold 1 from the second edge on, and
+# the bypass still takes the pin in test mode.
+MBIST_FILE_signoff_101_axi_reset_unseen := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_signoff_101_axi_reset_unseen := 1
+define MBIST_SED_signoff_101_axi_reset_unseen
+s/^\( *\.async_rst_n *\)(axi_reset_n),/\1(axi_reset_n | ~test_mode),/
+endef
+
+# 102: the BIST write enable stuck at 1, one net to A_BIST_MEN and A_BIST_WEN
+# of all four macros
+MBIST_FILE_signoff_102_bist_write_high := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_signoff_102_bist_write_high := 1
+define MBIST_SED_signoff_102_bist_write_high
+s/^\( *assign bist_write = \)active & ((element == 3'd0) | (paired & next_operation\[0\]));/\11'b1;/
+endef
+
 # failed checks of one bench folder, one line per run and check
 define mbist_failures
 for name in $(MBIST_TESTS); do \
@@ -292,3 +409,68 @@ mbist-bench-bad: mbist-reference mbist-mutant-copies
 	if [ $$broken -ne 0 ]; then echo "mbist-bench-bad: $$broken mutants do not run"; exit 1; fi; \
 	if [ $$survivors -ne 0 ]; then echo "mbist-bench-bad: $$survivors mutants pass the bench"; exit 1; fi; \
 	echo "mbist-bench-bad: every mutant fails the bench"
+
+# --------------------------------------------------------------------------
+# Test-mode bench of the sign-off
+# --------------------------------------------------------------------------
+
+# The portable bench that the sign-off takes as an extra bench, here on the
+# kit's SRAM model. Its bad run takes the copy of sign-off mutant 4, which
+# leaves the release synchronizer's bypass high and must fail the bench.
+MBIST_TEST_MODE_DIR   := $(MBIST_DIR)/test_mode
+MBIST_TEST_MODE_TOP   := test_mode_mbist_tb
+MBIST_TEST_MODE_BENCH := tb/release_1_3/test_mode_mbist_tb.sv
+MBIST_TEST_MODE_ARGS  := +release_offset=1000
+MBIST_TEST_MODE_BAD   := signoff_4_core_release_bypass_high
+
+.PHONY: mbist-test-mode-bench mbist-test-mode-bench-bad mbist-test-mode-folder
+
+# $(call mbist_test_mode_run,LOG BASE,RTL FILES)
+define mbist_test_mode_run
+timeout $(MBIST_SECONDS) $(MBIST_SIMULATOR) --top $(MBIST_TEST_MODE_TOP) $(SIM_OPTIONS) $(MBIST_MODELS) \
+  $(KIT_SRAM_MODELS) $(2) $(MBIST_TEST_MODE_BENCH) $(MBIST_TEST_MODE_ARGS) +period_ns=$(MBIST_PERIOD) \
+  > $(1).log 2> $(1).err; echo $$? > $(1).status
+endef
+
+mbist-test-mode-bench:
+	@test -f $(MBIST_DESIGN) -a -n "$(MBIST_RTL)" -a -n "$(MBIST_PERIOD)" \
+		|| { echo "mbist-test-mode-bench: no file list or clock in $(MBIST_DESIGN)"; exit 1; }
+	@mkdir -p $(MBIST_TEST_MODE_DIR)
+	@$(call mbist_test_mode_run,$(MBIST_TEST_MODE_DIR)/rtl,$(MBIST_RTL))
+	@log=$(MBIST_TEST_MODE_DIR)/rtl.log; status=$$(cat $(MBIST_TEST_MODE_DIR)/rtl.status); \
+	tail -n 2 $$log; \
+	if [ "$$status" = 0 ] && ! grep -q 'BENCH FAIL' $$log && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	  echo "mbist-test-mode-bench: passes"; \
+	else \
+	  grep -m 8 '^ERROR' $$log; grep -m 3 -i error $(MBIST_TEST_MODE_DIR)/rtl.err; \
+	  echo "mbist-test-mode-bench: fails, exit $$status"; exit 1; \
+	fi
+
+# the sed script is written as the recipe is expanded, so the folder comes first
+mbist-test-mode-folder:
+	@rm -rf $(MBIST_TEST_MODE_DIR)/mutant
+	@mkdir -p $(MBIST_TEST_MODE_DIR)/mutant
+
+mbist-test-mode-bench-bad: mbist-test-mode-folder
+	@test -f $(MBIST_DESIGN) -a -n "$(MBIST_RTL)" -a -n "$(MBIST_PERIOD)" \
+		|| { echo "mbist-test-mode-bench-bad: no file list or clock in $(MBIST_DESIGN)"; exit 1; }
+	@cp -R rtl $(MBIST_TEST_MODE_DIR)/mutant/
+	$(file >$(MBIST_TEST_MODE_DIR)/mutant.sed,$(MBIST_SED_$(MBIST_TEST_MODE_BAD)))
+	@file=$(MBIST_FILE_$(MBIST_TEST_MODE_BAD)); copy=$(MBIST_TEST_MODE_DIR)/mutant/$$file; \
+	sed -f $(MBIST_TEST_MODE_DIR)/mutant.sed $$file > $$copy || exit 1; \
+	changed=$$(diff $$file $$copy | grep -c '^>'); \
+	if [ "$$changed" != "$(MBIST_LINES_$(MBIST_TEST_MODE_BAD))" ]; then \
+	  echo "mbist-test-mode-bench-bad: $(MBIST_TEST_MODE_BAD) changes $$changed lines of $$file, not $(MBIST_LINES_$(MBIST_TEST_MODE_BAD))"; \
+	  exit 1; \
+	fi
+	@$(call mbist_test_mode_run,$(MBIST_TEST_MODE_DIR)/mutant,$(addprefix $(MBIST_TEST_MODE_DIR)/mutant/,$(MBIST_RTL)))
+	@log=$(MBIST_TEST_MODE_DIR)/mutant.log; \
+	if ! grep -q '^BENCH ' $$log; then \
+	  grep -m 3 -i error $(MBIST_TEST_MODE_DIR)/mutant.err; \
+	  echo "mbist-test-mode-bench-bad: no verdict on $(MBIST_TEST_MODE_BAD)"; exit 1; \
+	fi; \
+	if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  echo "mbist-test-mode-bench-bad: $(MBIST_TEST_MODE_BAD) passes the bench"; exit 1; \
+	fi; \
+	grep -m 3 '^ERROR' $$log; tail -n 1 $$log; \
+	echo "mbist-test-mode-bench-bad: $(MBIST_TEST_MODE_BAD) fails the bench"
