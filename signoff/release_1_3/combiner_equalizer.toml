@@ -108,6 +108,12 @@ top      = "combiner_equalizer_tb"
 files    = ["tb/release_1_1/combiner_equalizer_tb.sv"]
 plusargs = ["+case=steer_fade +cases=tb/release_1_1/cases/"]
 
+# The self-test in test mode, with both resets acting directly
+[[extra_bench]]
+top      = "test_mode_mbist_tb"
+files    = ["tb/release_1_3/test_mode_mbist_tb.sv"]
+plusargs = ["+release_offset=1000"]
+
 # --------------------------------------------------------------------------
 # Scan, added in the layout
 # --------------------------------------------------------------------------

@@ -41,10 +41,13 @@ module mbist_tb;
   bit          clock_run   = 1'b0;
   logic        clk         = 1'b0;
   logic        s_axi_aclk  = 1'b0;
+  logic        test_mode   = 1'b0;
+  event        axi_edge;
 
   // Edges are numbered from the first rising edge of clk. fallen_edge is
   // the rising edge before the latest falling one. The AXI clock rises at
-  // even edges.
+  // even edges. In test mode the AXI domain runs on clk and s_axi_aclk
+  // stays low, so that a slave still on s_axi_aclk would hang the run.
   int          edge_now    = -1;
   int          fallen_edge = -1;
 
@@ -52,8 +55,11 @@ module mbist_tb;
     wait (clock_run);
     #(half_period);
     edge_now++;
-    clk        = 1'b1;
-    s_axi_aclk = ~s_axi_aclk;
+    clk = 1'b1;
+    if (!test_mode)
+      s_axi_aclk = ~s_axi_aclk;
+    if (test_mode || s_axi_aclk)
+      -> axi_edge;
     #(half_period);
     fallen_edge = edge_now;
     clk         = 1'b0;
@@ -131,7 +137,7 @@ module mbist_tb;
     .s_axi_rready  (s_axi_rready),
     .s_axi_rdata   (s_axi_rdata),
     .s_axi_rresp   (s_axi_rresp),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       (8'h00),
     .scan_out      (scan_out)
@@ -170,7 +176,7 @@ module mbist_tb;
     .s_axi_rready  (s_axi_rready),
     .s_axi_rdata   (),
     .s_axi_rresp   (),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       (8'h00),
     .scan_out      (reference_scan_out)
@@ -365,8 +371,16 @@ module mbist_tb;
       @(negedge clk);
   endtask
 
-  // first even edge at which an access driven now can reach the slave
+  // core edges from one AXI edge to the next
+  function automatic int axi_period();
+    return test_mode ? 1 : 2;
+  endfunction
+
+  // First AXI edge at which an access driven now can reach the slave. A
+  // call at a rising edge, before its falling edge, takes the edge after.
   function automatic int next_axi_edge();
+    if (test_mode)
+      return edge_now + 1;
     return fallen_edge % 2 == 0 ? fallen_edge + 2 : fallen_edge + 3;
   endfunction
 
@@ -375,7 +389,7 @@ module mbist_tb;
   // ==========================================================================
 
   // An access is driven after the AXI edge before the one it is to reach,
-  // so it holds across the odd core edge between. A target of -1 takes the
+  // so it holds across any odd core edge between. A target of -1 takes the
   // first AXI edge.
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            input int target, input bit starts_test, output logic [1:0] response,
@@ -384,14 +398,14 @@ module mbist_tb;
     timed = target >= 0;
     if (!timed)
       target = next_axi_edge();
-    after_edge(target - 2);
+    after_edge(target - axi_period());
     s_axi_awvalid = 1'b1;
     s_axi_awaddr  = address;
     s_axi_wvalid  = 1'b1;
     s_axi_wdata   = data;
     s_axi_wstrb   = strobe;
     do
-      @(posedge s_axi_aclk);
+      @(axi_edge);
     while (!(s_axi_awready === 1'b1 && s_axi_wready === 1'b1));
     reached = edge_now;
     if (starts_test)
@@ -409,7 +423,7 @@ module mbist_tb;
     s_axi_wdata   = ~data;
     s_axi_wstrb   = ~strobe;
     do
-      @(posedge s_axi_aclk);
+      @(axi_edge);
     while (s_axi_bvalid !== 1'b1);
     response = s_axi_bresp;
     if (timed && reached != target)
@@ -423,18 +437,18 @@ module mbist_tb;
     timed = target >= 0;
     if (!timed)
       target = next_axi_edge();
-    after_edge(target - 2);
+    after_edge(target - axi_period());
     s_axi_arvalid = 1'b1;
     s_axi_araddr  = address;
     do
-      @(posedge s_axi_aclk);
+      @(axi_edge);
     while (s_axi_arready !== 1'b1);
     reached = edge_now;
     after_edge(reached);
     s_axi_arvalid = 1'b0;
     s_axi_araddr  = ~address;
     do
-      @(posedge s_axi_aclk);
+      @(axi_edge);
     while (s_axi_rvalid !== 1'b1);
     data     = s_axi_rdata;
     response = s_axi_rresp;
@@ -465,13 +479,15 @@ module mbist_tb;
   endtask
 
   // A read at the edge where BUSY falls and DONE rises returns one of the
-  // two, never both or neither, since both change at that one edge.
-  task automatic status_at_fall(int target);
+  // two, never both or neither, since both change at that one edge. The
+  // FAIL bits are already set.
+  task automatic status_at_fall(int target, logic [31:0] fails = '0);
     logic [31:0] data;
     logic [1:0]  response;
     int          reached;
     axi_read(MBIST_STATUS, target, data, response, reached);
-    check("BUSY falls and DONE rises at one edge", response === OKAY && (data === BUSY || data === DONE),
+    check("BUSY falls and DONE rises at one edge",
+          response === OKAY && (data === (BUSY | fails) || data === (DONE | fails)),
           $sformatf("STATUS at A + 5124 is 0x%08h %b", data, response));
   endtask
 
@@ -1043,19 +1059,22 @@ module mbist_tb;
     record_t cleared [4];
     int      start;
     int      fall;
+    int      seen;
 
     load_faults(OPERATIONS, expected);
     start_test("START accepted in core reset", -1, start);
     expect_read({name, ": result before the AXI reset"}, MBIST_FAIL, fail_word(expected[0]), OKAY, start + 400);
 
     // Sampled low at edge fall by the MBIST synchronizer, so the exit runs
-    // from fall + 2 as from R + 2 in a release.
+    // from fall + 2 as from R + 2 in a release. The test-mode bypass shows
+    // the pin to the unit at fall itself.
     fall = start + offset;
+    seen = test_mode ? 0 : 2;
     after_edge(fall - 1);
     s_axi_aresetn = 1'b0;
-    access_last   = fall + 2;
-    enable_last   = fall + 3;
-    busy_last     = fall + 4;
+    access_last   = fall + seen;
+    enable_last   = fall + seen + 1;
+    busy_last     = fall + seen + 2;
     after_edge(fall + 40);
     s_axi_aresetn = 1'b1;
     after_edge(fall + 50);
@@ -1093,6 +1112,159 @@ module mbist_tb;
 
     release_core(next_axi_edge() + 3, 0);
     run_traffic("outputs after an AXI reset abort equal those with no test", 3000, 600);
+    traffic_on = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Test mode
+  // ==========================================================================
+
+  // In test mode both reset synchronizers are bypassed (specification,
+  // section 12), so the unit sees a core release at R itself and runs the
+  // exit of section 13.4 two edges earlier: last access at R, BIST_EN falls
+  // after R + 1, BUSY falls and ABORTED is set at R + 2. The hold acts
+  // ahead of the bypass, so the core leaves reset at R as with no test, as
+  // release 1.2 does. A sample taken at R or R + 1 would reach the macros
+  // while BIST_EN is high or at the edge after its fall, and the
+  // specification does not say when samples may follow such a release, so
+  // br_valid is held low from R - 1 to R + 2.
+  task automatic test_mode_abort(string name, int offset, int status_offset);
+    record_t expected [4];
+    int      start;
+    int      reached;
+    int      release_edge;
+
+    core_reset(next_axi_edge() + 1);
+    start        = core_fall + 2;
+    release_edge = start + offset;
+    load_faults(offset - 2, expected);
+    traffic_check = {name, ": outputs equal to release 1.2"};
+    traffic_on    = 1'b1;
+
+    fork
+      start_test("START accepted in core reset", start, reached);
+      begin
+        after_edge(release_edge - 3);
+        traffic_on = 1'b0;
+        after_edge(release_edge - 1);
+        rst_n           = 1'b1;
+        reference_rst_n = 1'b1;
+        core_release    = release_edge;
+        if (release_edge < access_last)
+          access_last = release_edge;
+        enable_last = release_edge + 1;
+        busy_last   = release_edge + 2;
+        after_edge(release_edge + 2);
+        for (int bank = 0; bank < 4; bank++)
+          bank_memory[bank].repair();
+        traffic_on = 1'b1;
+      end
+      begin
+        if (status_offset == 2) begin
+          expect_read({name, ": BUSY until R + 2"}, MBIST_STATUS, BUSY, OKAY, release_edge + 2, 32'h7);
+          read_results(name, ABORTED | fail_bits(expected), expected);
+        end
+        else
+          read_results(name, ABORTED | fail_bits(expected), expected, release_edge + status_offset);
+      end
+    join
+    run_traffic({name, ": outputs equal to release 1.2 after the release"}, 2500, 500);
+  endtask
+
+  task automatic run_test_mode();
+    record_t expected [4];
+    record_t cleared [4];
+    int      first;
+    int      second;
+    int      fall;
+    int      release_edge;
+
+    power_up();
+    program_settings(350, 150);
+    run_traffic("outputs equal to release 1.2 in test mode before any test", 1200, 250);
+    expect_write("START refused while the core runs", MBIST_CTRL, 32'h1, 4'hf, SLVERR);
+
+    // START at F, where the core already is in reset
+    traffic_on = 1'b0;
+    after_edge(fallen_edge + 4);
+    foreach (bank_faults[bank])
+      bank_faults[bank].delete();
+    load_faults(OPERATIONS, expected);
+    fall = next_axi_edge() + 4;
+    fork
+      core_reset(fall);
+      start_test("START accepted at F in test mode", fall, first);
+    join
+    expect_read("BUSY while the test runs", MBIST_STATUS, BUSY, OKAY, first + 200);
+    expect_write("START refused while the test runs", MBIST_CTRL, 32'h1, 4'hf, SLVERR, first + 400);
+    expect_read("BUSY until A + 5124", MBIST_STATUS, BUSY, OKAY, first + TEST_EDGES - 3);
+    expect_read("DONE readable from A + 5125 in test mode", MBIST_STATUS, DONE, OKAY, first + TEST_EDGES + 1);
+    read_results("passed test in test mode", DONE, expected);
+
+    // failing test, with BUSY read as it falls
+    foreach (bank_faults[bank])
+      bank_faults[bank].delete();
+    bank_faults[0].push_back(make_fault(FAULT_STUCK, 12, 16, 1'b1));
+    bank_faults[1].push_back(make_fault(FAULT_TRANSITION, 200, 3, 1'b0, 1'b1));
+    bank_faults[2].push_back(make_fault(FAULT_OUTPUT_STUCK, -1, 21, 1'b0));
+    bank_faults[3].push_back(make_fault(FAULT_STUCK, 77, 28, 1'b1));
+    load_faults(OPERATIONS, expected);
+    start_test("START accepted in core reset", -1, second);
+    status_at_fall(second + TEST_EDGES, fail_bits(expected));
+    read_results("failing test in test mode", DONE | fail_bits(expected), expected);
+    for (int bank = 0; bank < 4; bank++)
+      bank_memory[bank].repair();
+
+    // START at R - 1 taken and aborted at R, START at R refused
+    foreach (cleared[bank])
+      cleared[bank] = '{default: 0};
+    release_edge = next_axi_edge() + 3;
+    fork
+      release_core(release_edge, 0);
+      expect_write("START at R - 1 in test mode answers OKAY", MBIST_CTRL, 32'h1, 4'hf, OKAY, release_edge - 1);
+    join
+    read_results("START at R - 1 in test mode aborted", ABORTED, cleared);
+    run_traffic("outputs equal to release 1.2 after a START at R - 1", 1500, 300);
+    core_reset(next_axi_edge() + 2);
+    release_edge = next_axi_edge() + 6;
+    fork
+      release_core(release_edge, 0);
+      expect_write("START at R refused in test mode", MBIST_CTRL, 32'h1, 4'hf, SLVERR, release_edge);
+    join
+    expect_read("START at R refused in test mode", MBIST_STATUS, ABORTED, OKAY);
+    run_traffic("outputs equal to release 1.2 after a START at R", 1500, 300);
+
+    // releases during a test: R a failing read in bank 2, R in the
+    // checkerboard pass, R = A + 2 before any access
+    foreach (bank_faults[bank])
+      bank_faults[bank].delete();
+    bank_faults[0].push_back(make_fault(FAULT_STUCK, 3, 17, 1'b1));
+    bank_faults[1].push_back(make_fault(FAULT_STUCK, 41, 20, 1'b1));
+    bank_faults[2].push_back(make_fault(FAULT_STUCK, 40, 6, 1'b1));
+    test_mode_abort("release in test mode with a failing read at R", 3 + 256 + 2 * 40, 2);
+    foreach (bank_faults[bank])
+      bank_faults[bank].delete();
+    bank_faults[3].push_back(make_fault(FAULT_OUTPUT_STUCK, -1, 30, 1'b1));
+    test_mode_abort("release in test mode in the checkerboard pass", 3001, 3);
+    foreach (bank_faults[bank])
+      bank_faults[bank].delete();
+    bank_faults[1].push_back(make_fault(FAULT_STUCK, 0, 0, 1'b1));
+    test_mode_abort("release in test mode at A + 2", 2, 3);
+
+    // AXI reset during a test, then a full test
+    traffic_on = 1'b0;
+    core_reset(next_axi_edge() + 2);
+    after_edge(core_fall + 1);
+    foreach (bank_faults[bank])
+      bank_faults[bank].delete();
+    bank_faults[0].push_back(make_fault(FAULT_STUCK, 2, 7, 1'b1));
+    bank_faults[2].push_back(make_fault(FAULT_STUCK, 90, 25, 1'b0));
+    axi_abort("AXI reset in test mode", 1001, expected);
+    run_fault_test("test after an AXI reset in test mode", expected);
+    for (int bank = 0; bank < 4; bank++)
+      bank_memory[bank].repair();
+    release_core(next_axi_edge() + 3, 0);
+    run_traffic("outputs equal to release 1.2 after the test-mode runs", 2000, 400);
     traffic_on = 1'b0;
   endtask
 
@@ -1151,6 +1323,7 @@ module mbist_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
     $display("test %s, period %0.3f ns", test_name, period_ns);
+    test_mode = test_name == "test_mode";
     clock_run = 1'b1;
 
     case (test_name)
@@ -1161,6 +1334,7 @@ module mbist_tb;
       "start_at_release": run_start_at_release();
       "release_abort":    run_release_abort();
       "axi_reset_abort":  run_axi_reset_abort();
+      "test_mode":        run_test_mode();
       default: begin
         check("known test", 1'b0, $sformatf("no test named '%s'", test_name));
         test_name = "";
