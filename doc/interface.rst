@@ -752,6 +752,28 @@ the SRAMs is never seen, and the outputs are those of section 4 to 7 from
 the first sample. The settings and the control registers are not changed
 by a test.
 
+13.6 Test mode
+--------------
+
+With ``test_mode`` high the self-test runs as above, with the differences
+that follow from section 12. Every rising edge of ``clk`` is an edge of the
+AXI domain, and the synchronizers are bypassed, so ``rst_n`` and
+``s_axi_aresetn`` act at the edge at which they are sampled. A START
+answers OKAY while ``rst_n`` is low at the edge at which it reaches the
+slave, and the test starts if ``rst_n`` is still low at the next edge. A
+status read that reaches the slave at edge A + 5125 or later returns the
+result. An AXI reset aborts a test from the edge at which
+``s_axi_aresetn`` is first sampled low. A release of ``rst_n`` during a
+test aborts it: the last access is made at edge R, BIST_EN falls after
+edge R + 1, and BUSY falls and ABORTED is set at edge R + 2. The core is
+not held in reset in test mode, so a sample accepted at edge R or R + 1
+would reach the SRAMs while BIST_EN is still high. A tester must therefore
+keep ``rst_n`` low until BUSY has fallen, or keep ``br_valid`` low up to
+edge R + 2 after a release during a test.
+
+13.7 Test procedure
+-------------------
+
 A tester runs the test as follows, with both clocks running:
 
 1. Hold ``rst_n`` low and release ``s_axi_aresetn``.
