@@ -258,6 +258,16 @@ module test_mode_mbist_tb;
     return generator;
   endfunction
 
+  // A release due after an edge while an access is in progress
+  int release_after = -1;
+
+  always @(negedge clk) begin : release_driver
+    if (release_after >= 0 && fallen_edge == release_after) begin
+      rst_n         = 1'b1;
+      release_after = -1;
+    end
+  end
+
   // a sample at every edge while enabled
   always @(negedge clk) begin : sample_driver
     logic [31:0] value;
@@ -347,14 +357,9 @@ module test_mode_mbist_tb;
     // START one edge before the release, taken and then aborted
     after_edge(fallen_edge + 4);
     rst_n = 1'b0;
-    release_edge = fallen_edge + 6;
-    fork
-      expect_write("START at R - 1 answers OKAY", MBIST_CTRL, 32'h1, OKAY, release_edge - 1, start);
-      begin
-        after_edge(release_edge - 1);
-        rst_n = 1'b1;
-      end
-    join
+    release_edge  = fallen_edge + 6;
+    release_after = release_edge - 1;
+    expect_write("START at R - 1 answers OKAY", MBIST_CTRL, 32'h1, OKAY, release_edge - 1, start);
     expect_results("START at R - 1 aborted", ABORTED);
 
     $display("edges %0d", edge_now);
