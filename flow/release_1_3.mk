@@ -23,7 +23,8 @@ RELEASE_1_3_GDS   := $(RELEASE_1_3_FLOW_DIR)/final.gds
 # Settings
 # --------------------------------------------------------------------------
 
-# Instance of the memory self-test, which the floorplan places by query
+# Instance of the memory self-test, which the floorplan places and the
+# clock tree stage builds a branch for, by query
 RELEASE_1_3_MBIST ?= u_mbist
 
 # The functional SDC of 1.2 with the self-test bounds after it, as one
@@ -91,8 +92,9 @@ $(RELEASE_1_3_NETLIST): $(RELEASE_1_3_SDC) FORCE
 # Layout stages
 # --------------------------------------------------------------------------
 
-# The floorplan is that of 1.2 with the self-test placed by query, and the
-# clock tree that of 1.2 with each clock trimmed to the mean arrival of
+# The floorplan is that of 1.2 with the self-test and the synchronizers
+# placed by query, and the clock tree that of 1.2 with the self-test
+# branch built on its own and each clock trimmed to the mean arrival of
 # 1.2. Scan, grid, placement, routing and finish are the 1.0 stages, and
 # spares and the repair on the routed wires those of 1.2. Routing waits
 # for the reading of its first global route.
@@ -107,16 +109,17 @@ RELEASE_1_3_ECO_INPUTS       = flow/release_1_2/eco.tcl flow/eco_common.tcl \
                                $(FLOW_SETTINGS) $(RELEASE_1_3_FLOW_DIR)/routed.odb $(RELEASE_1_3_SDC) constraints/shift.sdc
 
 RELEASE_1_3_FLOORPLAN_SETTINGS = $(LAYOUT_SETTINGS) | $(RELEASE_1_3_MBIST)
+RELEASE_1_3_CLOCK_SETTINGS     = $(LAYOUT_SETTINGS) | $(RELEASE_1_3_MBIST)
 
 $(eval $(call content_stamp,$(RELEASE_1_3_FLOW_DIR)/floorplan.sum,RELEASE_1_3_FLOORPLAN_INPUTS,RELEASE_1_3_FLOORPLAN_SETTINGS,$(RELEASE_1_3_NETLIST) $(RELEASE_1_3_SDC)))
 $(eval $(call content_stamp,$(RELEASE_1_3_FLOW_DIR)/spares.sum,RELEASE_1_3_SPARES_INPUTS,LAYOUT_SETTINGS,$(RELEASE_1_3_FLOW_DIR)/placed.odb))
-$(eval $(call content_stamp,$(RELEASE_1_3_FLOW_DIR)/clock_tree.sum,RELEASE_1_3_CLOCK_INPUTS,LAYOUT_SETTINGS,$(RELEASE_1_3_FLOW_DIR)/spares.odb))
+$(eval $(call content_stamp,$(RELEASE_1_3_FLOW_DIR)/clock_tree.sum,RELEASE_1_3_CLOCK_INPUTS,RELEASE_1_3_CLOCK_SETTINGS,$(RELEASE_1_3_FLOW_DIR)/spares.odb))
 $(eval $(call content_stamp,$(RELEASE_1_3_FLOW_DIR)/eco.sum,RELEASE_1_3_ECO_INPUTS,LAYOUT_SETTINGS,$(RELEASE_1_3_FLOW_DIR)/routed.odb))
 
 $(RELEASE_1_3_OWN_STAGES): private FLOW_DIR := $(RELEASE_1_3_FLOW_DIR)
 $(RELEASE_1_3_OWN_STAGES): private FLOW_NETLIST := $(RELEASE_1_3_NETLIST)
 $(RELEASE_1_3_OWN_STAGES): private FLOW_SDC := $(RELEASE_1_3_SDC)
-$(RELEASE_1_3_FLOW_DIR)/floorplan.odb: export MBIST_INSTANCE := $(RELEASE_1_3_MBIST)
+$(RELEASE_1_3_FLOW_DIR)/floorplan.odb $(RELEASE_1_3_FLOW_DIR)/clock_tree.odb: export MBIST_INSTANCE := $(RELEASE_1_3_MBIST)
 
 $(RELEASE_1_3_FLOW_DIR)/floorplan.odb: $(RELEASE_1_3_FLOW_DIR)/floorplan.sum
 	$(call run_stage,flow/release_1_3/floorplan.tcl,floorplan)

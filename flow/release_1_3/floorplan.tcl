@@ -231,6 +231,96 @@ foreach region [lsort -unique [dict values $channels]] {
 }
 
 # --------------------------------------------------------------------------
+# Synchronizer placement
+# --------------------------------------------------------------------------
+
+# rst_n enters the core reset synchronizer and the self-test's own, and
+# s_axi_aresetn the AXI slave's and the self-test's own. Left to the
+# placer, the self-test's stages joined the sequencer and the core reset's
+# first stage followed the gate that takes the hold from the sequencer, so
+# that stages on the free clock stood hundreds of microns from their
+# input, from each other and from the clock port. Every stage of an input
+# goes in a region at its pin, as the 1.2 core reset did, and only the
+# synchronized outputs and the hold travel.
+set synchronizer_density 0.50
+set synchronizer_side    20.0
+
+proc register_loads {net pin} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]] && [[$iterm getMTerm] getName] eq $pin} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+
+# The first stages on the input's net, the registers that they feed
+# directly or through one gate, and the test bypass that selects between
+# the input and a last stage
+proc synchronizer_cells {port} {
+  set net   [[$::block findBTerm $port] getNet]
+  set cells {}
+  foreach first [register_loads $net D] {
+    lappend cells $first
+    foreach next [output_nets $first] {
+      foreach iterm [$next getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || $inst eq $first} {
+          continue
+        }
+        if {[is_register $inst]} {
+          lappend cells $inst
+        } else {
+          foreach gated [output_nets $inst] {
+            foreach second [register_loads $gated D] {
+              lappend cells $inst $second
+            }
+          }
+        }
+      }
+    }
+  }
+  foreach cell $cells {
+    foreach output [output_nets $cell] {
+      foreach iterm [$output getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [is_register $inst] || $inst in $cells} {
+          continue
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] eq $net} {
+            lappend cells $inst
+          }
+        }
+      }
+    }
+  }
+  lsort -unique -command compare_names $cells
+}
+
+set core [$block getCoreArea]
+foreach port $async_inputs {
+  set cells [synchronizer_cells $port]
+  if {$cells eq {}} {
+    error "no synchronizer stage on $port"
+  }
+  set pin    [box_of [lindex [[$block findBTerm $port] getBPins] 0]]
+  set side   [dbu [snap [expr {max($synchronizer_side, sqrt([cell_area $cells] / $synchronizer_density))}] $site_width]]
+  set left   [expr {([lindex $pin 0] + [lindex $pin 2]) / 2 - $side / 2}]
+  set region [odb::dbRegion_create $block ${port}_synchronizers]
+  odb::dbBox_create $region $left [$core yMin] [expr {$left + $side}] [expr {[$core yMin] + $side}]
+  set group [odb::dbGroup_create $region ${port}_synchronizers]
+  foreach inst $cells {
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+    }
+  }
+  puts [format "synchronizers: %d cells of %s at its pin: %s" [llength [$group getInsts]] $port \
+    [join [lmap inst [$group getInsts] {$inst getName}] {, }]]
+}
+
+# --------------------------------------------------------------------------
 # Sequencer placement
 # --------------------------------------------------------------------------
 
