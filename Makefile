@@ -155,7 +155,8 @@ flow-check-final: $(FLOW_DIR)/final.def
 
 signoff:
 	scripts/ci_steps.sh supply-sources-check views signoff-run scan-flush-final four-state flow-check-final clock-report broadcast-table handoff-check \
-	  $(ECO_SIGNOFF_STEPS) $(RELEASE_1_2_SIGNOFF_STEPS) $(RELEASE_1_2_HANDOFF_STEPS)
+	  $(ECO_SIGNOFF_STEPS) $(RELEASE_1_2_SIGNOFF_STEPS) $(RELEASE_1_2_HANDOFF_STEPS) \
+	  $(RELEASE_1_3_SIGNOFF_STEPS) $(RELEASE_1_3_HANDOFF_STEPS)
 
 # The sign-off feeds the grid where the top's straps cross its stripes. The
 # points follow the grid, so the committed list must match the layout's.

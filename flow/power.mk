@@ -8,7 +8,7 @@ POWER_COMPARE      ?=
 POWER_OTHER_LAYOUT ?= $(BUILD)/signoff/$(TOP)/layout
 POWER_BAD          := $(BUILD)/power_bad
 
-.PHONY: power-table power-table-bad power-compare-1.2
+.PHONY: power-table power-table-bad power-compare-1.2 power-compare-1.3
 
 power-table:
 	$(PYTHON) scripts/power_table.py $(POWER_DIR) $(if $(POWER_COMPARE),--compare $(POWER_COMPARE))
@@ -17,6 +17,11 @@ power-table:
 power-compare-1.2:
 	$(PYTHON) scripts/power_table.py $(BUILD)/signoff/$(TOP)-eco/power \
 	  --compare $(BUILD)/signoff/$(TOP)-1.2/power --labels 1.1 1.2
+
+# Release 1.3 against 1.2, both from their own sign-off
+power-compare-1.3:
+	$(PYTHON) scripts/power_table.py $(BUILD)/signoff/$(TOP)-1.2/power \
+	  --compare $(BUILD)/signoff/$(TOP)-1.3/power --labels 1.2 1.3
 
 # Each broken report must stop the table. The target fails if any passes.
 # case, power folder
