@@ -854,3 +854,48 @@ is timed in the func mode at 7.5 ns, with no false or multicycle path.
 with each bank's compare beside its macro. About 200 new nets enter the
 pin edges, where Metal1 to Metal4 are blocked over the macros, so the
 congestion there is read at global route before detailed routing.
+
+The BIST_EN bounds follow from the kit's Liberty at the slow corner. A
+change of BIST_EN must settle before the setup window of the idle edge
+after it and must not start inside the hold window of the idle edge
+before it. The maximum is 7.5 ns less 0.974 ns of the worst control-pin
+setup, 0.25 ns of uncertainty and 0.3 ns for the skew between the
+self-test's register and the macro clock pins, which gives 5.9 ns. The
+minimum is 1.089 ns of the worst data-pin hold at a clock slew of up to
+0.19 ns, 0.05 ns of uncertainty and the same 0.3 ns, which gives 1.45 ns.
+Both are written in ``constraints/release_1_3/bist.sdc``, on every path to
+the eight BIST_EN pins. No other self-test path has an exception.
+
+The self-test was sized before its RTL was final, by synthesizing
+``mem_bist`` alone with the project's synthesis script. A first trial
+with a 12-bit compare register and a 19-bit record per bank came to 1,258
+cells and 18,078 um2 (20,299 um2 with scan flops). The second records the
+first failure in place, behind one clock gate per bank, and reduces each
+half word to a fail, a lowest bit and a more-than-one-bit flag in the read
+cycle. It came to 977 cells, 127 flops and 14,560 um2 (16,404 um2 with
+scan flops), which the RTL keeps. The table below gives the starting
+utilization, the cells on the rows of the 1.0 outline over the free row
+area of 1,059,013 um2.
+
+===================  ==========  ==================  =========================
+Netlist              Cells       Row utilization     Source
+===================  ==========  ==================  =========================
+1.2                  37,369      53.6%               floorplan of R27
+1.2 and trial 1      \-          55.5%               trial synthesis
+1.2 and trial 2      \-          55.2%               trial synthesis
+1.3                  38,581      55.6%               floorplan of the 1.3 layout
+===================  ==========  ==================  =========================
+
+The self-test and the START decode take 1.3 past the flow's bound of 55%.
+Release 1.3 alone is taken up to 57%, which holds only while its global
+route leaves no gcell edge short of tracks, as the routes of 1.0 and 1.2
+did.
+
+Each bank's first compare stage is placed in the channel that its macro's
+pin edge faces, beside the read data pins and the datapath's read
+registers, since the read data arrive 5.25 ns after the clock and spread
+over the macro's width. The sequencer, which drives one address, data and
+enable bus to all eight ports, sits in a square against the east side of
+the SRAM column, midway between the two channels. The fail records stay
+with the sequencer, so that the channels keep room for the hold cells of
+the new macro inputs.

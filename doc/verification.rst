@@ -489,3 +489,114 @@ mutants caught, control logic   19 of 20
 ==============================  ==========================
 
 The survivors are the three of section 6, at their lines in the 1.2 files.
+
+11 Checks of release 1.3
+========================
+
+Release 1.3 keeps the function of 1.2 and adds the memory self-test of the
+interface specification, section 13. Its sign-off bench is the locked 1.1
+bench, unchanged, with eleven of its cases and the self-test case
+``tests/cases/release_1_3/mbist``, which fill the twelve runs that the
+sign-off allows. The locked case ``steer_fade`` runs as an extra bench of
+the same testbench on the RTL, and on the synthesized and final netlists in
+the simulator (``make steer-fade-netlists-1.3``). The self-test case is
+written in the locked bench's own format, so it runs on the RTL and, in the
+sign-off, on both netlists. Tests that need a faulty SRAM run in a
+testbench of their own in the simulator. The table below gives where each
+run executes.
+
+=============================  ===================================  ======================================
+Run                            Content                              Executes in
+=============================  ===================================  ======================================
+locked bench, 11 cases         every 1.1 case but ``steer_fade``    sign-off: RTL, synthesized and final
+                                                                    netlists
+``steer_fade``                 the locked case                      sign-off extra bench on RTL;
+                                                                    simulator on both netlists
+``mbist`` case                 five tests without faults, see       sign-off: RTL, synthesized and final
+                               below                                netlists
+``test_mode_mbist_tb``         a test and two releases during a     sign-off extra bench on RTL;
+                               test in test mode                    simulator (``mbist-test-mode-bench``)
+self-test bench, 8 runs        fault classes, aborts, kit rule,     simulator (``make mbist-bench``)
+                               traffic against release 1.2
+BIST_EN assertion              the kit's rule in the SRAM wrapper   every RTL run of every bench
+=============================  ===================================  ======================================
+
+The ``mbist`` case holds, in 18,412 cycles, power-up reads of the
+self-test registers in core reset, a test that passes with STATUS read on
+both sides of its end at A + 5124, START refused during a test and while
+the core runs, traffic from a release with delays 300 and 511 that read
+never-written entries after the test, a START at R + 1 that is aborted
+with traffic, a core release during a test (the core leaves reset three
+edges late, and a COMMIT at R + 4 answers SLVERR), a core release and an
+AXI reset at one edge during a test, an AXI reset alone during a test, and
+a second passing test after traffic. The locked bench takes the first
+accepted sample from its own reset windows, so samples presented at R + 2
+to R + 4 after a release during a test cannot be expressed in it; the case
+keeps ``br_valid`` low there, and the self-test bench shows them dropped.
+
+The self-test testbench (``tb/release_1_3/mbist_tb.sv``) replaces the
+kit's SRAM model with a fault model under the macro's name and runs
+release 1.2 beside 1.3 as the reference of the traffic, so no internal
+signal of 1.3 is its reference. An independent March C- over a faulty
+memory model gives the expected first failing address, element,
+background, lowest bit and more-than-one-bit flag of each fault. Its runs
+are listed below.
+
+====================  =====================================================================
+Run                   Content
+====================  =====================================================================
+good_banks            a passing test in core reset, BUSY, DONE at A + 5124, START refused
+                      during the test and while the core runs, register map, traffic
+faults_low            34 fault classes in each bank at a bit of 0 to 23: stuck at 0 and 1,
+faults_high           up and down transition, four address-decoder faults, inversion and
+                      idempotent coupling between two words and between two bits of a
+                      word, read-data bit stuck; the same at a bit of 24 to 31
+fault_mixes           faulty neighbouring words, a fault that only the last up(r0) finds
+                      with failing reads in consecutive cycles, several bits, first and
+                      last cells, one faulty bank beside three clean ones
+start_at_release      START at R + 1: OKAY, ABORTED, no BIST pin moves, traffic equal to 1.2
+release_abort         releases at a read, at a write, at A and at A + 5122, samples at
+                      R + 2 to R + 4 dropped, traffic equal to 1.2 released three edges later
+axi_reset_abort       AXI resets at odd and even edges during a test, registers cleared, a
+                      full test after them
+test_mode             the self-test in test mode: a passing and a failing test, START around
+                      the release, three releases during a test, an AXI reset
+====================  =====================================================================
+
+A checker at every macro compares each edge with the expected operation
+and test window, and asserts the kit's BIST_EN rule and that the two ports
+never access one address in one cycle. ``make mbist-bench-bad`` applies 32
+mutants to copies of the RTL and fails unless each fails the bench: 19 of
+the project (enables and hold at entry and exit, the SRAM clock, the
+compare and record, the sequence and background, START decode and
+refusal) and the 13 self-test mutants of the sign-off's draw, each
+reproduced as an edit.
+
+Two of those 13 survive the sign-off's own runs, and each fails the
+self-test bench. The more-than-one-bit flag of bank 3 (draw number 18)
+matters only when a read of a good macro returns a wrong bit, which no
+bench without an SRAM fault can make. The port-A BIST enable held high
+(102) writes, in every read cycle, the word that the read expects and that
+the macro already holds, and on idle edges words that are written again
+before any read; the sign-off's mutant runs carry no assertion, so the
+wrapper's BIST_EN rule cannot see it there either. A third, the test
+bypass of the self-test's release synchronizer held high (4), shows only
+in test mode, which the locked bench holds low; the test-mode bench
+catches it in the sign-off's run, but an extra bench does not count at a
+release.
+
+The sign-off of release 1.3 (R35) measured the figures below. They count
+the extra benches, which a release does not (release 1.3 in the README).
+
+==============================  ==========================
+Figure                          Release 1.3
+==============================  ==========================
+lines covered                   99.3 % (874 of 880)
+branches covered                96.0 % (290 of 302)
+mutants caught, all modules     27 of 30
+mutants caught, control logic   19 of 20
+==============================  ==========================
+
+The survivors are two of section 6 (``u_input.step`` never reset and
+``u_steering.saved_amplitude[1]``), the more-than-one-bit flag of bank 3
+and, in the control draw, the port-A BIST enable held high, as above.

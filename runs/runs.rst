@@ -340,9 +340,51 @@ decided something.
      - 0
      - as R27
      - ``08_release_1_2.rst``
+   * - R32
+     - 3112d18 RTL, first 1.3 flow
+     - sign-off run, mean core_clk arrival 117 ps late against 1.2
+     - +0.142
+     - 0.00
+     - +0.159, fast corner
+     - 0
+     - 0
+     - 678,510 um2, 61.17 mW
+     - ``09_release_1_3.rst``
+   * - R33
+     - 3112d18 RTL, clocks trimmed to 1.2
+     - sign-off, every check but the record, the views and the power goal
+     - +0.170
+     - 0.00
+     - +0.161, fast corner
+     - 0
+     - 0
+     - 677,062 um2, 60.60 mW
+     - ``09_release_1_3.rst``
+   * - R34
+     - c49d1d4, self-test branch built alone, synchronizers at their pins
+     - sign-off, every check but the record and the views
+     - +0.189
+     - 0.00
+     - +0.160, fast corner
+     - 0
+     - 0
+     - 673,006 um2, 59.94 mW
+     - ``09_release_1_3.rst``
+   * - R35
+     - c17d68f, views of 1.3 committed
+     - 1.3 sign-off, SIGNOFF PASS with ``--record``
+     - +0.189
+     - 0.00
+     - +0.160, fast corner
+     - 0
+     - 0
+     - 673,006 um2, 59.94 mW
+     - ``09_release_1_3.rst``
 
 The power of R19 is read by group, unit and register load rate in
-``07_power_reading.rst``, before any change of release 1.2.
+``07_power_reading.rst``, before any change of release 1.2. The SRAM power
+of R13, R19 and R27 counted at the macros' clock edges, and the power goal
+of 1.3 derived from it, are in ``09_release_1_3.rst``.
 
 WNS of a synthesis is its own estimate of the layout, not a timing report.
 Overflow at placement comes from a trial global route. Hold before the
