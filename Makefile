@@ -123,8 +123,7 @@ signoff-function-1.3: eco-source
 signoff-early-1.3: $(RELEASE_1_3_FLOW_DIR)/placed.def
 	signoff run $(RELEASE_1_3_CONFIG) --early $(RELEASE_1_3_FLOW_DIR)/placed.def --out $(BUILD)/signoff_early_1.3
 
-equiv-placed-1.3: $(RELEASE_1_3_FLOW_DIR)/placed.v
-	$(RELEASE_1_3_MAKE) equiv EQUIV_NETLIST=$(RELEASE_1_3_FLOW_DIR)/placed.v EQUIV_DIR=$(RELEASE_1_3_DIR)/equiv_placed
+equiv-placed-1.3: equiv-synth-1.3 $(RELEASE_1_3_EQUIV_PLACED)/equivalent
 
 # The locked case that the 1.3 bench leaves to an extra run, on the 1.3
 # synthesized and final netlists

@@ -263,6 +263,22 @@ $(RELEASE_1_3_EQUIV_LAYOUT)/equivalent: $(RELEASE_1_3_EQUIV_LAYOUT)/inputs.sum
 
 equiv-layout-1.3: $(RELEASE_1_3_EQUIV_LAYOUT)/equivalent
 
+# The placed netlist likewise. Against the RTL directly the check stayed
+# undecided on 1.3 (tools/README.rst, section 5), so the placed netlist is
+# proved against the synthesized one, which equiv-synth-1.3 ties to the RTL.
+RELEASE_1_3_EQUIV_PLACED        := $(RELEASE_1_3_DIR)/equiv_placed_netlist
+RELEASE_1_3_EQUIV_PLACED_INPUTS  = $(RELEASE_1_3_NETLIST) $(RELEASE_1_3_FLOW_DIR)/placed.v $(SLOW_CELLS) $(SLOW_MACROS) \
+                                   tools/equivalence.mk tools/remove_port.py
+
+$(eval $(call content_stamp,$(RELEASE_1_3_EQUIV_PLACED)/inputs.sum,RELEASE_1_3_EQUIV_PLACED_INPUTS,EQUIVALENCE_SETTINGS,$(RELEASE_1_3_NETLIST) $(RELEASE_1_3_FLOW_DIR)/placed.v))
+
+$(RELEASE_1_3_EQUIV_PLACED)/equivalent: private NETLIST_EQUIV_DIR := $(RELEASE_1_3_EQUIV_PLACED)
+$(RELEASE_1_3_EQUIV_PLACED)/equivalent: private NETLIST_EQUIV_REFERENCE := $(RELEASE_1_3_NETLIST)
+$(RELEASE_1_3_EQUIV_PLACED)/equivalent: private NETLIST_EQUIV_NETLIST := $(RELEASE_1_3_FLOW_DIR)/placed.v
+
+$(RELEASE_1_3_EQUIV_PLACED)/equivalent: $(RELEASE_1_3_EQUIV_PLACED)/inputs.sum
+	$(run_netlist_equivalence)
+
 scan-flush-1.3: $(RELEASE_1_3_FLOW_DIR)/final.v
 	$(RELEASE_1_3_VIEWS_MAKE) scan-flush SCAN_NETLIST=$<
 
