@@ -27,7 +27,9 @@ R34    the clock tree read and rebuilt: the self-test branch built on its
 R35    the layout of R34 from the committed flow, its views committed,
        recorded with ``--record``
 R36    ``make signoff`` from a clean checkout: 1.0, the 1.1 ECO, 1.2 and 1.3
-R37    ``signoff run --release`` on the 1.3 configuration of that checkout
+       with SIGNOFF PASS each and the GDS of each release unchanged
+R37    ``signoff run --release`` on the 1.3 configuration: every check but
+       the mutant bar, which a release takes from the locked bench alone
 =====  ===================================================================
 
 Every power figure below is the sign-off's, at the typical corner on the
@@ -241,3 +243,48 @@ the SRAMs. A BIST port's memory enable and operation pin share one net,
 so the sign-off charges each BIST access at the square of its duty again;
 the SRAMs counted at their clock edges draw 17.32 mW over a test
 (``make sram-power-estimate-1.3``), so a test draws 26.4 mW.
+
+7 Clean rebuild and release run (R36, R37)
+==========================================
+
+R36 ran ``make signoff`` on a clean checkout of ``8d71bf9`` with an empty
+build folder and HOME, beside a CI run on the same machine, in 53 min
+46 s: 66 of 66 steps passed, with SIGNOFF PASS for 1.0, the 1.1 ECO, 1.2
+and 1.3, every record and every rebuilt view equal::
+
+    SIGNOFF PASS combiner_equalizer: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS combiner_equalizer-eco: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS combiner_equalizer-1.2: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS combiner_equalizer-1.3: 31 passed; not applicable: frozen, levels, faults
+
+The four GDS came out with the checksums of their releases: 1.0
+``06f304ae…``, 1.1 ``906c0914…``, 1.2 ``5fc63eb6…`` and 1.3 ``77381daf…``,
+that of R35.
+
+R37 ran ``signoff run --release`` on the 1.3 configuration of a clean
+checkout of ``f27619d`` with the build of R36, in 9 min 35 s. Every check
+passed but the mutants, whose bar a release takes from the design's own
+bench alone::
+
+    FAIL  mutants      1 of 2 items passed, 141 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+    SIGNOFF FAIL combiner_equalizer-1.3 (not signed off): 30 passed; failed: mutants
+
+The design's bench is the locked 1.1 testbench with the self-test case. It
+holds ``test_mode`` at 0 and cannot make an SRAM read fail, so it misses
+the more-than-one-bit flag of bank 3 (18), the test bypasses of the
+self-test's release synchronizer (4) and of the core reset synchronizer
+(12), and the two unobservable mutants of 1.2 (5 and 9). Outside a release
+the test-mode benches catch 4 and 12, and the run gives 27 of 30. Every
+self-test mutant of the draw fails the self-test testbench
+(``make mbist-bench-bad``). Release 1.3 therefore stays a candidate
+(``v1.3-rc1``): closing the bar needs a design bench that drives
+``test_mode`` or a fault model of the macro that the sign-off's runs can
+use, and the locked bench allows neither.
+
+CI (``.ci/run``) on a clean clone of ``f27619d`` with an empty HOME passed
+19 of 19 targets in 16 min 50 s, beside R36. A first CI run on
+``1a8b897`` failed two targets: the placed netlist's equivalence to the
+RTL stayed undecided (now proved in two steps through the synthesized
+netlist), and a pending row for the release's mutant count failed the
+function checks, under which nothing fails outside a release (taken out).

@@ -380,6 +380,26 @@ decided something.
      - 0
      - 673,006 um2, 59.94 mW
      - ``09_release_1_3.rst``
+   * - R36
+     - 8d71bf9, clean checkout
+     - ``make signoff``, SIGNOFF PASS for 1.0, 1.1, 1.2 and 1.3, 66 of 66 steps
+     - +0.189
+     - 0.00
+     - +0.160, fast corner
+     - 0
+     - 0
+     - as R35, the same four GDS
+     - ``09_release_1_3.rst``
+   * - R37
+     - f27619d, clean checkout
+     - ``signoff run --release`` of 1.3, SIGNOFF FAIL on the mutants alone (25 of 30, 26 needed)
+     - +0.189
+     - 0.00
+     - +0.160, fast corner
+     - 0
+     - 0
+     - as R35
+     - ``09_release_1_3.rst``
 
 The power of R19 is read by group, unit and register load rate in
 ``07_power_reading.rst``, before any change of release 1.2. The SRAM power

@@ -11,60 +11,75 @@ handed to the modem top as GDS, LEF, Liberty, netlist, SPEF and SDC.
 Release 1.1 corrects three functional defects of release 1.0 as an ECO on
 the routed 1.0 layout. Release 1.2 keeps the function of 1.1 bit for bit and
 lowers its power from 66.3 to 53.8 mW, built from its own RTL in the
-outline, pins and supply grid of 1.1.
+outline, pins and supply grid of 1.1. Release 1.3 adds a memory built-in
+self-test of the four SRAMs, started over the AXI slave, with the function
+of 1.2 unchanged and in its outline, pins and supply grid, so that the top
+can take it in place of 1.2.
 
-![Layout of release 1.2: SRAM column in the west, the empty notch in the north-east](doc/layout_1_2.png)
+![Layout of release 1.3: SRAM column in the west, the empty notch in the north-east](doc/layout_1_3.png)
 
 ## Targets and results
 
 The table below gives each target of the specification against the
-measured figure of release 1.2 and the run that made it (`runs/runs.rst`),
-with releases 1.1 and 1.0 beside it. Run R27 is the sign-off of the 1.2
-layout with the sources, flow and configuration of commit `0badbe9`
-(SIGNOFF PASS, figures recorded in `runs/signoff.csv`). Run R19 is the ECO
-of release 1.1 on the 1.0 layout R13.
+measured figure of release 1.3 and the run that made it (`runs/runs.rst`),
+with releases 1.2, 1.1 and 1.0 beside it. Run R35 is the sign-off of the
+1.3 layout with the sources, flow and configuration of commit `c17d68f`
+(SIGNOFF PASS, figures recorded in `runs/signoff.csv` by `f95bccd`). Run
+R27 is the sign-off of 1.2, and R19 the ECO of release 1.1 on the 1.0
+layout R13.
 
-| Target | Specification | 1.2 (R27) | 1.1 (R19) | 1.0 (R13) |
-|---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 7.5 ns | setup slack +0.310 ns | +0.337 ns | +0.349 ns |
-| Hold, slow and fast corners, 50 ps uncertainty | no violation | +0.160 ns (fast), +0.459 ns (slow) | +0.146 ns, +0.451 ns | +0.165 ns, +0.453 ns |
-| Scan shift mode | 25 MHz | setup slack +21.4 ns, hold +0.160 ns | +21.4 ns, +0.146 ns | +21.4 ns, +0.165 ns |
-| Throughput at full input rate | at least 66.5 Mbaud | 66.67 Mbaud, bench `workload` | 66.67 Mbaud | 66.67 Mbaud |
-| Bit-exact to the model with random valid gaps | every symbol | every symbol, locked 1.1 bench, every case | every symbol | every symbol |
-| Diversity delay step of 1/256 sample across a whole sample | no output disturbed beyond the interpolation error | within 89.28 LSB of the ideal, bench `delays` | the same | 1,849 LSB off |
-| Power on the workload, typical corner, no glitches counted | own goal of 1.2: at most 57.0 mW | 53.84 mW | 66.34 mW | 59.30 mW |
-| Standard cells | about 32,000 planned, 64,000 at most | 37,369 synthesized, 45,467 placed | 37,801, 46,323 | 37,001, 44,101 |
-| Outline | L, 1.6:1 box, notch 40% x 45%; die at most 1,880,000 um2 | 1,730.40 x 1,084.86 um, 1,877,242 um2, as 1.1 | the same | the same |
-| Starting utilization | 52% of the area left by SRAMs and halos | outline of 1.0 kept: 53.6% for the 1.2 netlist, 61.6% as placed without fill or decaps | 53.5%, 62.5% | 52.4% at the floorplan, 60.0% as placed |
-| Scan | 8 chains within 10% | 8 chains of 494 to 500 flops, flushed | 476 to 498 | 474 to 475 |
-| Port-register skew | 2% of the period or 300 ps | 0.067 ns (core_clk), 0.011 ns (axi_clk) in func, 0.085 ns in shift | 0.031, 0.007, 0.075 ns | 0.040, 0.007, 0.063 ns |
-| Mean clock arrival against 1.1 (drop-in) | within 50 ps at each corner | core_clk +2 ps slow, +0 ps fast; axi_clk +28 ps, +10 ps | -- | -- |
-| Transition | 1.0 ns on every net (own design rule) | no pin over | no pin over | no pin over |
-| Static IR drop | 3% per rail | 0.067% (0.81 mV), fed only at the top's TopMetal2 strap crossings | 0.068% | 0.068% |
-| DRC, LVS, antennas, routing | clean | clean, decaps included | clean | clean |
+| Target | Specification | 1.3 (R35) | 1.2 (R27) | 1.1 (R19) | 1.0 (R13) |
+|---|---|---|---|---|---|
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 7.5 ns | setup slack +0.189 ns | +0.310 ns | +0.337 ns | +0.349 ns |
+| Hold, slow and fast corners, 50 ps uncertainty | no violation | +0.160 ns (fast), +0.463 ns (slow) | +0.160 ns, +0.459 ns | +0.146 ns, +0.451 ns | +0.165 ns, +0.453 ns |
+| Scan shift mode | 25 MHz | setup slack +21.4 ns, hold +0.160 ns | +21.4 ns, +0.160 ns | +21.4 ns, +0.146 ns | +21.4 ns, +0.165 ns |
+| Throughput at full input rate | at least 66.5 Mbaud | 66.67 Mbaud, bench `workload` | 66.67 Mbaud | 66.67 Mbaud | 66.67 Mbaud |
+| Bit-exact to the model with random valid gaps | every symbol | every symbol, locked 1.1 bench, every case | every symbol | every symbol | every symbol |
+| Diversity delay step of 1/256 sample across a whole sample | no output disturbed beyond the interpolation error | within 89.28 LSB of the ideal, bench `delays` | the same | the same | 1,849 LSB off |
+| Power on the workload, typical corner, no glitches counted, as signed | own goals: 1.2 at most 57.0 mW, 1.3 at most 60.52 mW | 59.94 mW | 53.84 mW | 66.34 mW | 59.30 mW |
+| Power with the SRAM accesses counted at the macros' clocks (`make sram-power-estimate`, `sram-power-estimate-1.3`) | same goals | 60.13 mW | 60.02 mW, goal missed | 70.94 mW | 65.47 mW |
+| Memory self-test | own, interface specification section 13 | March C-, two backgrounds, 5,124 cycles, every fault class of the plan found in each bank | none | none | none |
+| Standard cells | about 32,000 planned, 64,000 at most | 38,581 synthesized, 47,096 placed | 37,369, 45,467 | 37,801, 46,323 | 37,001, 44,101 |
+| Outline | L, 1.6:1 box, notch 40% x 45%; die at most 1,880,000 um2 | 1,730.40 x 1,084.86 um, 1,877,242 um2, as 1.2 | the same | the same | the same |
+| Starting utilization | 52% of the area left by SRAMs and halos | outline of 1.0 kept: 55.6% for the 1.3 netlist, over the flow's 55% (1.3's own bound 57%, see below), 63.6% as placed without fill or decaps | 53.6%, 61.6% | 53.5%, 62.5% | 52.4% at the floorplan, 60.0% as placed |
+| Scan | 8 chains within 10% | 8 chains of 510 to 516 flops with the self-test registers, flushed | 494 to 500 | 476 to 498 | 474 to 475 |
+| Port-register skew | 2% of the period or 300 ps | 0.044 ns (core_clk), 0.006 ns (axi_clk) in func, 0.215 ns in shift | 0.067, 0.011, 0.085 ns | 0.031, 0.007, 0.075 ns | 0.040, 0.007, 0.063 ns |
+| Mean clock arrival against the release replaced (drop-in) | within 50 ps at each corner | against 1.2: core_clk -21 ps slow, -6 ps fast; axi_clk +12 ps, +9 ps | against 1.1: +2, +0; +28, +10 ps | -- | -- |
+| Transition | 1.0 ns on every net (own design rule) | no pin over | no pin over | no pin over | no pin over |
+| Static IR drop | 3% per rail | 0.067% (0.80 mV), fed only at the top's TopMetal2 strap crossings | 0.067% | 0.068% | 0.068% |
+| DRC, LVS, antennas, routing | clean | clean, decaps included | clean | clean | clean |
 
-The picture of the 1.1 ECO, with its new cells, spare clusters, decaps and
-worst setup paths, is in `doc/layout_eco.png`. Pictures of the 1.0
+The 1.2 layout is pictured in `doc/layout_1_2.png`, and the global-route
+congestion of 1.3 at the SRAM column, read before its detailed route, in
+`doc/layout_congestion_1_3.png`. The picture of the 1.1 ECO, with its new
+cells, spare clusters, decaps and worst setup paths, is in
+`doc/layout_eco.png`. Pictures of the 1.0
 placement by unit and of its global-route congestion are in
 `doc/layout_units.png` and `doc/layout_congestion.png`.
 
 ## Status
 
 Closed: the specification (`doc/interface.rst`, release 1.1, which 1.2
-keeps), the design plan (`doc/plan.rst`), the reference model, the RTL at
+keeps, with the memory self-test of 1.3 in section 13), the design plan (`doc/plan.rst`), the reference model, the RTL at
 EQ_TAPS = 4, the testbench with twelve runs and a test-mode bench, the
 constraints of both modes, the flow from RTL to GDS at the fixed outline,
 the ECO of release 1.1 on the routed 1.0 database (`flow/eco_*.tcl`,
 sources as patches in `eco/`), release 1.2 from its own RTL
 (`rtl/release_1_2/`, `flow/release_1_2/`) with the locked 1.1 bench and a
-gating testbench of its own, the hand-off views of the three releases with
-the LEF and Liberty committed in `views/`, `views/1.1/` and `views/1.2/`,
+gating testbench of its own, release 1.3 from its own RTL
+(`rtl/release_1_3/`, `flow/release_1_3/`) with the memory self-test, the
+locked 1.1 bench with a self-test case, a self-test testbench with a fault
+model of the SRAM and a test-mode bench, the hand-off views of the four
+releases with the LEF and Liberty committed in `views/`, `views/1.1/`,
+`views/1.2/` and `views/1.3/`,
 shift-mode SDCs and timing models for the top, the density reading of the
 block (`doc/handoff.rst`, section 11), the hand-off notes with a check of
 the views from a minimal top, the whole sign-off of 1.0 (R13), of the ECO
-(R19) and of 1.2 (R27), and releases 1.1 (R23, R24) and 1.2 (R28 to R31).
-The review items of `doc/design_review.rst`, R1 to R24, E1 to E3, ER1 to
-ER5 and PR1 to PR3, each have their test or run. ER3 is built as the plan
+(R19), of 1.2 (R27) and of 1.3 (R35), releases 1.1 (R23, R24) and 1.2
+(R28 to R31), and the clean rebuild of all four (R36). The release run of
+1.3 (R37) fails only its mutant bar, so 1.3 is a release candidate. The review items of
+`doc/design_review.rst`, R1 to R24, E1 to E3, ER1 to ER5, PR1 to PR3 and
+MB1 to MB5, each have their test or run. ER3 is built as the plan
 now gives it: an overlap of both resets from core edge R + 1 returns the
 settings to their reset values, and the specification's section on resets
 (`doc/interface.rst`, section 8) is its reference.
@@ -77,14 +92,127 @@ that `designs/combiner_equalizer_1_3.json` names) is frozen at `3112d18`,
 before its closure runs.
 
 Open: the hand-off views have been read by the minimal top of
-`make handoff-check` only, not by the modem top, and 331 of the 338
-functional arcs of the 1.2 slow model move by more than 20 ps against 1.1
-(`doc/handoff_arcs_1_2.rst`), so the top must be timed again with them.
-Three mutants survive with the reasons given in `doc/verification.rst`.
-The block carries no metal fill, and every density window of the block
-lies below a minimum on some layer, which the top's fill must bring up.
-The spare cells have not been used in a metal-only fix. The IR drop was
-computed at one strap pitch only, and the SRAM BIST is tied off.
+`make handoff-check` only, not by the modem top, and 328 of the 334
+functional arcs of the 1.3 slow model move by more than 20 ps against 1.2
+(`doc/handoff_arcs_1_3.rst`), so the top must be timed again with them.
+In the sign-off's draw of 1.3, three mutants are caught only by the
+project's own benches, two of them (a compare flag and a self-test enable)
+only with a faulty SRAM and one only in test mode, and two mutants of 1.2
+survive; `doc/verification.rst` gives the reasons. At a release the
+sign-off counts the locked bench alone, which then catches 25 of 30 where
+26 are needed, so the release run of 1.3 fails (release 1.3 below). The block carries no metal fill, and
+every density window of the block lies below a minimum on some layer,
+which the top's fill must bring up. The spare cells have not been used in
+a metal-only fix. The IR drop was computed at one strap pitch only. The
+self-test has been run in simulation only.
+
+## Release 1.3
+
+Version 1.3 is the layout R35 of the 1.3 RTL, signed off (R35, R36) and a
+release candidate, since its release run fails the mutant bar (below). It
+has the function of 1.2 with a memory built-in self-test of the four SRAMs
+(interface specification, section 13; plan, section 10). With no test
+started it behaves as 1.2 in
+every cycle: the locked 1.1 testbench passes every case on its RTL and on
+its synthesized and final netlists. A test is started by one AXI write
+while the core is held in reset and runs March C- with a solid and a
+checkerboard background on all four banks side by side, through the
+macros' own BIST pins, in 5,124 core cycles (38.4 us). Each bank keeps its
+first failing read: address, element, background, lowest failing bit and
+whether more than one bit failed.
+
+| Change | Reason |
+|---|---|
+| `mem_bist` (`u_mbist`) on the core clock, on its own gated branch, reset by the AXI reset through a synchronizer of its own | the core is held in reset during a test; a read element compares a word in every core cycle, so the results stay on the core clock (MB3) |
+| Registers MBIST_CTRL, MBIST_STATUS and MBIST_FAIL_b at 0x400 to 0x41C, answering OKAY in or out of core reset | test access over the existing AXI slave, which keeps only the START decode |
+| START refused while the core runs or a test runs; a test starts only if the core is still in reset at the edge that takes START | a START at edge R + 1 would otherwise override functional writes (MB2) |
+| Idle edges around every BIST_EN change, the SRAM clocks running from the START edge, and the core reset held until an aborted test has exited (three edges at most) | the kit forbids an access at the edge before and after a BIST_EN change (MB1) |
+| Each functional SRAM port enabled by MEN alone with static WEN and REN; BIST operation pins following their BIST_MEN | the sign-off then charges each access at its rate; idle BIST edges cost nothing (MB4) |
+| Compare split in the read cycle, record in place behind a gate per bank | the read data arrive 5.25 ns after the clock, and the rows had 14,800 um2 of room (MB5) |
+| BIST_EN paths bounded by 5.9 ns at most and 1.45 ns at least (`constraints/release_1_3/bist.sdc`) | the kit's Liberty has no check on BIST_EN |
+| Self-test clock branch built on its own and hung at the core mean; every synchronizer stage at its pin | built with the rest, the self-test branch padded the free tree with 32 buffers and 0.5 mW (R34) |
+
+Release 1.3 fills 55.6% of the rows at the floorplan, beside 53.6% for
+1.2, which is over the flow's bound of 55%. It is taken to its own bound of
+57%, because its global route leaves no gcell edge short of tracks (109
+tracks on 68 edges above the capacity that the layer adjustments hold
+back, against 50 on 50 for 1.2 and 90 on 50 for 1.0, and 0 edges short of
+tracks in each). The congestion at the macros' pin edges was read at global
+route before the detailed route (`doc/layout_congestion_1_3.png`). The
+outline, pins and pin order, SRAM places, every supply shape and the feed
+points equal those of 1.2, and each clock's mean arrival lies within 21 ps
+of 1.2's (`make outline-check-1.3`, `pins-check-1.3`, `macros-check-1.3`,
+`supply-shapes-check-1.3`, `supply-sources-check-1.3`,
+`clock-arrival-check-1.3`, each with a `-bad` target that must fail). The
+functional SRAM read paths keep 0.58 to 1.14 ns of slack at the slow
+corner (1.2: 0.95 to 1.32 ns), since the read data also enter the compare,
+whose own paths keep 0.17 to 0.33 ns. The BIST_EN bounds hold with 1.32 ns
+to spare on the maximum (slow corner) and 0.22 ns on the minimum (fast). The hand-off notes
+(`doc/handoff.rst`, section 15) give the tester's procedure, the power of
+a test (26.4 mW over 38.4 us) and what the top must take again.
+
+The power goal of 1.3 is 60.52 mW: 1.2's power with its SRAM accesses
+counted (60.02 mW) and 0.5 mW for the idle self-test logic, written into
+the configuration with its derivation before any 1.3 power was read.
+Release 1.3 signs 59.94 mW, and 60.13 mW with its own SRAM accesses
+counted.
+
+| Figure | 1.3 (R35) | 1.2 (R27) |
+|---|---|---|
+| Power, workload, signed / SRAMs counted | 59.94 / 60.13 mW | 53.84 / 60.02 mW |
+| Setup slack, slow; hold slack, fast and slow | +0.189 ns; +0.160, +0.463 ns | +0.310 ns; +0.160, +0.459 ns |
+| Clock skew at the registers | 0.269 ns | 0.153 ns |
+| Cells synthesized / placed; cell area | 38,581 / 47,096; 673,006 um2 | 37,369 / 45,467; 652,475 um2 |
+| Scan chains; clock gates; spares; decaps | 510 to 516; 30; 29 clusters, 0.99%; 16,013 | 494 to 500; 25; 28, 0.99%; 17,679 |
+| Coverage, lines / branches | 99.3 / 96.0% | 99.4 / 95.6% |
+| Mutants caught, all / control | 27 of 30 / 19 of 20 | 28 of 30 / 19 of 20 |
+
+| Item | Value |
+|---|---|
+| Version | 1.3 release candidate, tag `v1.3-rc1`; `v1.3` waits for the release bar |
+| Commit of the figures | `c17d68f` (R35), recorded by `f95bccd`; RTL frozen at `3112d18` |
+| Sign-off | R35, `signoff run signoff/release_1_3/combiner_equalizer.toml --record`: SIGNOFF PASS, 30 checks, in 10 min 43 s |
+| Clean rebuild | R36, `make signoff` on a clean checkout of `8d71bf9` with an empty build folder and HOME, in 53 min 46 s: SIGNOFF PASS for 1.0, the 1.1 ECO, 1.2 and 1.3, 66 of 66 steps passed, records and rebuilt views equal, the GDS of R35 and the 1.0, 1.1 and 1.2 GDS checksums unchanged |
+| Release run | R37, `signoff run signoff/release_1_3/combiner_equalizer.toml --release` on a clean checkout of `f27619d` with the build of R36, in 9 min 35 s: SIGNOFF FAIL, 30 checks passed and the mutants failed (25 of 30 caught by the design's own bench, 26 needed), so release 1.3 is not released; see below |
+| Full DRC deck | `make drc-full-1.3` on R35: 862 rules with the kit's extra rules, no marker, in 25 min 18 s (beside other runs) |
+| Continuous integration | `.ci/run` on a clean clone of `f27619d` with an empty HOME: 19 of 19 targets passed in 16 min 50 s, beside R36 on the same machine |
+| Rebuild command | `make signoff` (1.0, the 1.1 ECO, 1.2, then 1.3) |
+
+The views of 1.3 are built into `build/release_1_3/views/` and have the
+SHA-256 sums below. The LEF and the four Liberty models are also
+committed in `views/1.3/`.
+
+| View | File | SHA-256 |
+|---|---|---|
+| GDS | `combiner_equalizer.gds` | `77381daf515fe207aa6f11bcb3b4776dd3ece0524c498f8639d7b8d5329523e1` |
+| LEF | `combiner_equalizer.lef` | `8d5b6142b21190533e21701f205c2b2778a2f873cebd8d9b8066833b4c7f199a` |
+| Liberty, slow | `combiner_equalizer_slow.lib` | `33994620ef17d7d478947bda2bea5949e6d76e1151a03aee295b295e1543607e` |
+| Liberty, fast | `combiner_equalizer_fast.lib` | `2d1771a02c4a16ab789fba926da62d207e5f1b6fdb9bbd255e72a8f5ef872933` |
+| Liberty, shift mode, slow | `combiner_equalizer_shift_slow.lib` | `2f17b2f18c229bbb78e0fd9810b458cd0923a134b87557ea743d853cf6574c52` |
+| Liberty, shift mode, fast | `combiner_equalizer_shift_fast.lib` | `0c3a48623d855979fbf911f7ee6399c5614363450481a25487ddd2eafd621dd0` |
+| Netlist | `combiner_equalizer.v` | `935fb12ca05bd4ca104ed3550a84f3458aae9f06426b45dae8ee7b3b01f068da` |
+| SPEF | `combiner_equalizer.spef` | `92a5429e4f737f20d0f0eaea5a88a0e877e070266937c2eb1f145d1864f6e11f` |
+| SDC for the top, slow | `combiner_equalizer_slow.sdc` | `cbea235183e47a044db4e7c733258b8763d6aa525ce4f403d1fc399ffffc31de` |
+| SDC for the top, fast | `combiner_equalizer_fast.sdc` | `4c3fd1dc5b2d8e64417c262f114b00f748b84a195a947dcb51f3e9af0acc0b44` |
+| SDC for the top, shift mode, slow | `combiner_equalizer_shift_slow.sdc` | `81085939cd2e873160a2f3b62961a9f4a94e209b1217b41714b26358e6a52cc4` |
+| SDC for the top, shift mode, fast | `combiner_equalizer_shift_fast.sdc` | `f44cae5321ae6518b5880de61eb1def0fc8b307122234a2debbcdc66fb37973c` |
+
+Open in 1.3: the release run fails its mutant bar. At a release the
+sign-off counts the mutants caught by the design's own bench alone, which
+is the locked 1.1 testbench with the self-test case. It holds `test_mode`
+at 0 and cannot reach an SRAM fault, so it catches 25 of the 30 drawn,
+where 26 are needed. It misses the self-test's more-than-one-bit flag of
+bank 3 (seen only on a faulty SRAM), the test bypasses of the self-test's
+release synchronizer and of the core reset synchronizer (seen only in test
+mode), and two unobservable mutants of 1.2 (`doc/verification.rst`,
+section 6). The first fails the self-test testbench, the second fails it
+and the test-mode bench, and the third fails the 1.0 test-mode bench
+(`make mbist-bench-bad`, `make mbist-test-mode-bench-bad`, and the
+sign-off's extra benches, which count outside a release). A design bench
+that drives `test_mode`, or a portable fault model of the macro, would be
+needed to close it; the locked bench allows neither. Clock skew at
+the registers rose from 0.153 to 0.269 ns, since the self-test branch hangs
+0.18 ns after the core mean; port skew stays within its limits.
 
 ## Release 1.2
 
@@ -255,9 +383,10 @@ The test command, which continuous integration runs:
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-coverage, mutants) on the 1.0 sources, on the patched 1.1 sources and on
-the 1.2 sources, the gating testbench of 1.2 with its enable mutants, the
-flow through placement of 1.0 and of 1.2 with the floorplan and scan check,
+coverage, mutants) on the 1.0 sources, on the patched 1.1 sources, on the
+1.2 sources and on the 1.3 sources, the gating testbench of 1.2 with its
+enable mutants, the self-test testbench of 1.3 with its mutants, the flow
+through placement of 1.0, 1.2 and 1.3 with the floorplan and scan check,
 the equivalence of each placed netlist and of the 1.1 netlist with its RTL,
 and the early sign-off runs. `make signoff` rebuilds release 1.0 from the
 RTL to the GDS and runs its whole sign-off and the project's own checks
@@ -267,7 +396,13 @@ the ECO of release 1.1, with its equivalence proofs, the supply-shape and
 pin comparisons with 1.0 and the shift-mode check of the views, and then
 for release 1.2, with the gating testbench, the clock-gate report, the power
 tables against 1.1 and the drop-in checks against 1.1 (pins, feed points,
-mean clock arrival, model arcs). Other targets are listed by `make help`.
+mean clock arrival, model arcs), and then for release 1.3, with the
+self-test and test-mode benches, `steer_fade` on the 1.3 netlists, the power
+against 1.2 and against the count-based SRAM estimate, and the drop-in
+checks against 1.2 (outline, pins and pin order, SRAM places, supply
+shapes, feed points, mean clock arrival, model arcs, views by corner, scan
+chains). `make drc-full-1.3` runs the kit's full deck with its extra rules
+on the 1.3 GDS. Other targets are listed by `make help`.
 
 Required tools: the sign-off command `signoff`, which is the project's
 sign-off (only `SIGNOFF PASS` is signed off), Verilator, KLayout, OpenROAD,
@@ -279,16 +414,16 @@ platform from `$FLOW_HOME`.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog of the block, one module per file (release 1.0), and in `rtl/release_1_2/` the files that release 1.2 changes |
+| `rtl/` | SystemVerilog of the block, one module per file (release 1.0), and in `rtl/release_1_2/` and `rtl/release_1_3/` the files that releases 1.2 and 1.3 change or add |
 | `eco/` | release 1.1 changes to the RTL, model, bench and cases, as patches |
 | `model/` | bit-exact reference model in Python |
-| `tests/` | case generators and generated cases (1.2 gating cases in `tests/cases/release_1_2/`) |
-| `tb/` | testbenches; the 1.1 bench and cases, which release 1.2 uses unchanged, in `tb/release_1_1/`, and the 1.2 gating testbench in `tb/release_1_2/` |
-| `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | layout scripts, one per stage, and their make rules; the 1.2 stages in `flow/release_1_2/` |
+| `tests/` | case generators and generated cases (1.2 gating cases in `tests/cases/release_1_2/`, the 1.3 self-test case in `tests/cases/release_1_3/`) |
+| `tb/` | testbenches; the 1.1 bench and cases, which releases 1.2 and 1.3 use unchanged, in `tb/release_1_1/`, the 1.2 gating testbench in `tb/release_1_2/`, the 1.3 self-test and test-mode benches in `tb/release_1_3/`, and the SRAM access monitor in `tb/power/` |
+| `constraints/` | SDC of the `func` and `shift` modes, and the 1.3 self-test bounds in `constraints/release_1_3/` |
+| `flow/` | layout scripts, one per stage, and their make rules; the 1.2 and 1.3 stages in `flow/release_1_2/` and `flow/release_1_3/` |
 | `scripts/` | project checks |
-| `signoff/`, `designs/` | sign-off configurations (1.0, the ECO in `signoff/eco/`, 1.2 in `signoff/release_1_2/`) and design descriptions |
+| `signoff/`, `designs/` | sign-off configurations (1.0, the ECO in `signoff/eco/`, 1.2 and 1.3 in `signoff/release_1_2/` and `signoff/release_1_3/`) and design descriptions |
 | `tools/` | tool commands, synthesis script, versions |
 | `doc/` | specification, plan, hand-off notes, design review, verification |
-| `views/` | committed LEF and Liberty views of 1.0, of 1.1 in `views/1.1/` and of 1.2 in `views/1.2/`, generated |
+| `views/` | committed LEF and Liberty views of 1.0, of 1.1 in `views/1.1/`, of 1.2 in `views/1.2/` and of 1.3 in `views/1.3/`, generated |
 | `runs/` | table of runs and their records |
