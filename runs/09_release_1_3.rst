@@ -283,7 +283,8 @@ self-test mutant of the draw fails the self-test testbench
 use, and the locked bench allows neither.
 
 CI (``.ci/run``) on a clean clone of ``f27619d`` with an empty HOME passed
-19 of 19 targets in 16 min 50 s, beside R36. A first CI run on
+19 of 19 targets in 16 min 50 s, beside R36, and on ``4c4b20b`` in
+14 min 34 s. A first CI run on
 ``1a8b897`` failed two targets: the placed netlist's equivalence to the
 RTL stayed undecided (now proved in two steps through the synthesized
 netlist), and a pending row for the release's mutant count failed the

@@ -175,7 +175,7 @@ counted.
 | Clean rebuild | R36, `make signoff` on a clean checkout of `8d71bf9` with an empty build folder and HOME, in 53 min 46 s: SIGNOFF PASS for 1.0, the 1.1 ECO, 1.2 and 1.3, 66 of 66 steps passed, records and rebuilt views equal, the GDS of R35 and the 1.0, 1.1 and 1.2 GDS checksums unchanged |
 | Release run | R37, `signoff run signoff/release_1_3/combiner_equalizer.toml --release` on a clean checkout of `f27619d` with the build of R36, in 9 min 35 s: SIGNOFF FAIL, 30 checks passed and the mutants failed (25 of 30 caught by the design's own bench, 26 needed), so release 1.3 is not released; see below |
 | Full DRC deck | `make drc-full-1.3` on R35: 862 rules with the kit's extra rules, no marker, in 25 min 18 s (beside other runs) |
-| Continuous integration | `.ci/run` on a clean clone of `f27619d` with an empty HOME: 19 of 19 targets passed in 16 min 50 s, beside R36 on the same machine |
+| Continuous integration | `.ci/run` on a clean clone of `4c4b20b` with an empty HOME: 19 of 19 targets passed in 14 min 34 s (on `f27619d` likewise in 16 min 50 s, beside R36) |
 | Rebuild command | `make signoff` (1.0, the 1.1 ECO, 1.2, then 1.3) |
 
 The views of 1.3 are built into `build/release_1_3/views/` and have the
