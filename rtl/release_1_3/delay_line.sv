@@ -53,9 +53,10 @@ module delay_line (
 
   // The macros are on the gated clock as well, so they see no edge in a gap
   // and their outputs hold until the read data registers take them. A
-  // memory self-test opens the gate for its whole run. The core is then held
-  // in reset, so only the registers without a reset move, and the zero
-  // selects keep what they take from the outputs.
+  // memory self-test opens the gate for its whole run and its exit. In test
+  // mode the core can leave reset during the exit, so every register with a
+  // reset advances only on a step. The registers without a reset may move,
+  // and the zero selects keep them from the outputs until the first sample.
   clock_gate u_gate (
     .clk         (clk),
     .enable      (step | bist_active),
@@ -129,7 +130,7 @@ module delay_line (
       live_2          <= 1'b0;
       sample_out      <= '0;
       live_out        <= 1'b0;
-    end else begin
+    end else if (step) begin
       select_bypass_1 <= bypass;
       select_zero_1   <= zero;
       select_bank_1   <= read_pointer[8];

@@ -66,9 +66,10 @@ module diversity_delay_line (
 
   // The macros are on the gated clock as well, so they see no edge in a gap
   // and their outputs hold until the read data registers take them. A
-  // memory self-test opens the gate for its whole run. The core is then held
-  // in reset, so only the registers without a reset move, and the zero
-  // selects keep what they take from the outputs.
+  // memory self-test opens the gate for its whole run and its exit. In test
+  // mode the core can leave reset during the exit, so every register with a
+  // reset advances only on a step. The registers without a reset may move,
+  // and the zero selects keep them from the outputs until the first sample.
   clock_gate u_gate (
     .clk         (clk),
     .enable      (step | bist_active),
@@ -93,7 +94,7 @@ module diversity_delay_line (
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_delay <= '0;
-    end else begin
+    end else if (step) begin
       previous_delay <= delay;
     end
   end
@@ -171,7 +172,7 @@ module diversity_delay_line (
       older_out           <= '0;
       hold_out            <= 1'b0;
       refill_out          <= 1'b0;
-    end else begin
+    end else if (step) begin
       select_bypass_1     <= bypass;
       select_zero_1       <= zero;
       select_older_zero_1 <= older_zero;

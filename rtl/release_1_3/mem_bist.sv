@@ -123,6 +123,7 @@ module mem_bist (
   logic        reset_exit;
   logic        clear;
   logic        active;
+  logic        enable_fall;
 
   // The count numbers the operation of the coming macro edge, and the pins
   // show the one after it. A start sets it two short of zero, and it runs
@@ -142,12 +143,18 @@ module mem_bist (
 
   // Next states are written as logic rather than as branches, so that the
   // AXI reset also brings the simulator out of an unknown start state.
-  assign hold = launch | (busy & ~exit_done);
+  // BIST_EN high with BUSY low, a state that only power-up gives, exits as a
+  // test does: the SRAM clocks run and the core is held until BIST_EN has
+  // fallen between two idle edges. BIST_EN falls only at an edge with the
+  // core in reset, which the hold keeps for the edge after, or in test
+  // mode, where section 13.6 keeps samples away from those edges.
+  assign hold        = launch | ((busy | bist_enable) & ~exit_done);
+  assign enable_fall = stopped & (core_in_reset | test_mode);
 
   always_ff @(posedge gated_clk) begin
     start_seen   <= start_request;
     busy         <= hold;
-    bist_enable  <= launch | (bist_enable & ~stopped);
+    bist_enable  <= launch | (bist_enable & ~enable_fall);
     stopped      <= ~launch & (stopped | stop);
     release_stop <= ~launch & (release_stop | (busy & ~stopped & core_released));
     reset_stop   <= ~launch & (reset_stop | (busy & axi_in_reset));
