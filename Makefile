@@ -137,7 +137,7 @@ ci:
 	scripts/ci_steps.sh signoff-function flow-place flow-check equiv-placed signoff-early \
 	  signoff-function-eco eco-equiv-synth \
 	  signoff-function-1.2 gating-bench gating-bench-bad flow-place-1.2 equiv-placed-1.2 signoff-early-1.2 \
-	  signoff-function-1.3 mbist-bench mbist-bench-bad flow-place-1.3 equiv-placed-1.3 signoff-early-1.3
+	  signoff-function-1.3 mbist-bench mbist-bench-bad mbist-power-up-bench mbist-power-up-bench-bad flow-place-1.3 equiv-placed-1.3 signoff-early-1.3
 
 # The whole sign-off from the netlist to the GDS, then the project's own
 # checks of what the sign-off does not measure.

@@ -318,5 +318,5 @@ endif
 # Steps of the 1.3 sign-off
 RELEASE_1_3_SIGNOFF_STEPS := views-1.3 signoff-run-1.3 equiv-synth-1.3 equiv-layout-1.3 scan-flush-1.3 \
                              four-state-1.3 flow-check-1.3 clock-report-1.3 clock-gates-1.3 \
-                             mbist-bench mbist-test-mode-bench steer-fade-netlists-1.3 \
+                             mbist-bench mbist-test-mode-bench mbist-power-up-bench steer-fade-netlists-1.3 \
                              power-compare-1.3 sram-power-estimate-1.3

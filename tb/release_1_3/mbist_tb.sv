@@ -329,6 +329,11 @@ module mbist_tb;
   bit          compare_on    = 1'b0;
   int          symbols       = 0;
 
+  // The next symbol must be 0 + 0j, as symbol 0 is with delays 0 and FRAC 0
+  // (specification, sections 4.1 and 4.2).
+  bit          zero_symbol_due  = 1'b0;
+  string       zero_symbol_name = "";
+
   function automatic logic [31:0] next_random();
     random_state ^= random_state << 13;
     random_state ^= random_state >> 17;
@@ -356,6 +361,11 @@ module mbist_tb;
         check(traffic_check, 1'b0, "unknown output");
       if (eq_valid === 1'b1)
         symbols++;
+    end
+    if (eq_valid === 1'b1 && zero_symbol_due) begin
+      zero_symbol_due = 1'b0;
+      check(zero_symbol_name, eq_i === 12'd0 && eq_q === 12'd0,
+            $sformatf("symbol 0 is %0d %0d, expected 0 0", $signed(eq_i), $signed(eq_q)));
     end
   end
 
@@ -1268,6 +1278,62 @@ module mbist_tb;
     traffic_on = 1'b0;
   endtask
 
+  // Release during a test in test mode with the settings at their reset
+  // values, and br_valid held low for gap edges after R + 2, which section
+  // 13.6 allows. With delays 0 both delay lines take their output from the
+  // bypass registers, which load at every edge of the SRAM clock, so a
+  // register that advanced at an exit edge without a sample would carry
+  // the port registers' content into symbol 0. The traffic is compared with
+  // release 1.2 released at R from sample 0, and symbol 0 with 0 + 0j.
+  task automatic test_mode_gap(string name, int offset, int gap);
+    record_t expected [4];
+    int      start;
+    int      release_edge;
+
+    traffic_on = 1'b0;
+    foreach (bank_faults[bank])
+      bank_faults[bank].delete();
+    core_reset(next_axi_edge() + 1);
+    start        = core_fall + 2;
+    release_edge = start + offset;
+    load_faults(offset - 2, expected);
+
+    fork
+      begin
+        start_test("START accepted in core reset", start, start);
+        expect_read({name, ": BUSY after START"}, MBIST_STATUS, BUSY, OKAY, start + 4);
+      end
+      begin
+        after_edge(release_edge - 1);
+        rst_n           = 1'b1;
+        reference_rst_n = 1'b1;
+        core_release    = release_edge;
+        if (release_edge < access_last)
+          access_last = release_edge;
+        enable_last = release_edge + 1;
+        busy_last   = release_edge + 2;
+      end
+    join
+    fork
+      read_results({name, ": aborted"}, ABORTED, expected, release_edge + 3);
+      begin
+        after_edge(release_edge + 2 + gap);
+        zero_symbol_name = {name, ": symbol 0 is 0 + 0j"};
+        zero_symbol_due  = 1'b1;
+        run_traffic({name, ": outputs equal to release 1.2 from sample 0"}, 1500, 300);
+        traffic_on = 1'b0;
+        check({name, ": symbol 0 seen"}, !zero_symbol_due, "no symbol after the release");
+      end
+    join
+  endtask
+
+  task automatic run_test_mode_gap();
+    power_up();
+    test_mode_gap("release in test mode, samples 20 edges after R + 2", 600, 20);
+    test_mode_gap("release in test mode, samples 1000 edges after R + 2", 3001, 1000);
+    test_mode_gap("release in test mode at A + 10, samples 1 edge after R + 2", 10, 1);
+  endtask
+
   // ==========================================================================
   // Run and verdict
   // ==========================================================================
@@ -1323,7 +1389,7 @@ module mbist_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
     $display("test %s, period %0.3f ns", test_name, period_ns);
-    test_mode = test_name == "test_mode";
+    test_mode = test_name == "test_mode" || test_name == "test_mode_gap";
     clock_run = 1'b1;
 
     case (test_name)
@@ -1335,6 +1401,7 @@ module mbist_tb;
       "release_abort":    run_release_abort();
       "axi_reset_abort":  run_axi_reset_abort();
       "test_mode":        run_test_mode();
+      "test_mode_gap":    run_test_mode_gap();
       default: begin
         check("known test", 1'b0, $sformatf("no test named '%s'", test_name));
         test_name = "";
