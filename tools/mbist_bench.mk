@@ -25,7 +25,7 @@ MBIST_BENCH      := tb/release_1_3/mbist_bench_pkg.sv tb/release_1_3/sram_fault_
 MBIST_TOP        := mbist_tb
 MBIST_MODELS     := $(KIT_CELL_MODELS)
 MBIST_TESTS      := good_banks faults_low faults_high fault_mixes start_at_release release_abort axi_reset_abort \
-                    test_mode
+                    test_mode test_mode_gap
 
 # three runs at a time, each using a little over one core
 MBIST_JOBS       := 3
@@ -106,7 +106,8 @@ MBIST_MUTANTS := men_held_at_exit enable_falls_with_men bist_clock_without_busy 
                  hold_released_early fail_group_dropped lowest_bit_off_by_one multiple_flag_wrong \
                  record_overwritten element_order down_as_up checkerboard_odd_not_inverted \
                  last_element_skipped start_at_release_accepted start_accepted_while_busy \
-                 start_without_byte_strobe results_refused_in_reset bist_write_mask_off hold_ignored
+                 start_without_byte_strobe results_refused_in_reset bist_write_mask_off hold_ignored \
+                 main_pipeline_moves_in_exit diversity_pipeline_moves_in_exit
 
 # enables
 MBIST_FILE_men_held_at_exit := rtl/release_1_3/mem_bist.sv
@@ -118,7 +119,7 @@ endef
 MBIST_FILE_enable_falls_with_men := rtl/release_1_3/mem_bist.sv
 MBIST_LINES_enable_falls_with_men := 1
 define MBIST_SED_enable_falls_with_men
-s/^\( *bist_enable *<= launch | (bist_enable & ~stopped\));/\1 \& ~stop);/
+s/^\( *bist_enable *<= launch | (bist_enable & ~enable_fall\));/\1 \& ~stop);/
 endef
 
 MBIST_FILE_bist_clock_without_busy := rtl/release_1_3/mem_bist.sv
@@ -136,8 +137,21 @@ endef
 MBIST_FILE_hold_released_early := rtl/release_1_3/mem_bist.sv
 MBIST_LINES_hold_released_early := 2
 define MBIST_SED_hold_released_early
-s/^\( *assign hold = launch | (busy & \)~exit_done);/\1~stopped);/
-s/^\( *busy *<= \)hold;/\1launch | (busy \& ~exit_done);/
+s/^\( *assign hold *= launch | ((busy | bist_enable) & \)~exit_done);/\1~stopped);/
+s/^\( *busy *<= \)hold;/\1launch | ((busy | bist_enable) \& ~exit_done);/
+endef
+
+# the delay lines' registers with a reset advancing at every SRAM clock edge
+MBIST_FILE_main_pipeline_moves_in_exit := rtl/release_1_3/delay_line.sv
+MBIST_LINES_main_pipeline_moves_in_exit := 1
+define MBIST_SED_main_pipeline_moves_in_exit
+s/^\( *end else\) if (step) begin/\1 begin/
+endef
+
+MBIST_FILE_diversity_pipeline_moves_in_exit := rtl/release_1_3/diversity_delay_line.sv
+MBIST_LINES_diversity_pipeline_moves_in_exit := 2
+define MBIST_SED_diversity_pipeline_moves_in_exit
+s/^\( *end else\) if (step) begin/\1 begin/
 endef
 
 MBIST_FILE_hold_ignored := rtl/release_1_3/core_reset_sync.sv
@@ -289,7 +303,7 @@ endef
 MBIST_FILE_signoff_25_hold_without_exit := rtl/release_1_3/mem_bist.sv
 MBIST_LINES_signoff_25_hold_without_exit := 1
 define MBIST_SED_signoff_25_hold_without_exit
-s/^\( *assign hold = launch | (busy & \)~exit_done);/\11'b0);/
+s/^\( *assign hold *= launch | ((busy | bist_enable) & \)~exit_done);/\11'b0);/
 endef
 
 # 28: the output of bank 3's FAIL register inverted at every load, its own
@@ -474,3 +488,108 @@ mbist-test-mode-bench-bad: mbist-test-mode-folder
 	fi; \
 	grep -m 3 '^ERROR' $$log; tail -n 1 $$log; \
 	echo "mbist-test-mode-bench-bad: $(MBIST_TEST_MODE_BAD) fails the bench"
+
+# --------------------------------------------------------------------------
+# Power-up bench
+# --------------------------------------------------------------------------
+
+# The design in two states from a start state that the simulator draws for
+# each seed, beside release 1.2, with the SRAM wrappers' assertion and the
+# bench's own check of the kit's BIST_EN rule. Forced runs start with
+# BIST_EN at 1 and BUSY at 0. Each run is NAME:SEED:PLUSARGS, with the
+# plusargs joined by commas.
+MBIST_POWER_UP_DIR    := $(MBIST_DIR)/power_up
+MBIST_POWER_UP_TOP    := power_up_tb
+MBIST_POWER_UP_BENCH  := tb/release_1_3/power_up_tb.sv
+MBIST_POWER_UP_PART   := combiner_equalizer
+MBIST_POWER_UP_FORCED := forced_stop_clear:101:+force_enable=1,+stopped=0,+axi_cycles=4,+order=axi_first \
+                         forced_stop_set:102:+force_enable=1,+stopped=1,+axi_cycles=4,+order=core_first \
+                         forced_long_reset:103:+force_enable=1,+stopped=0,+axi_cycles=200,+order=together \
+                         forced_stop_set_axi_first:104:+force_enable=1,+stopped=1,+axi_cycles=37,+order=axi_first
+MBIST_POWER_UP_ORDERS := core_first axi_first together
+MBIST_POWER_UP_CYCLES := 4 9 37 200
+MBIST_POWER_UP_SEEDS  := $(shell seq 1 24)
+MBIST_POWER_UP_DRAWN  := $(foreach seed,$(MBIST_POWER_UP_SEEDS),drawn_$(seed):$(seed):+axi_cycles=$(word \
+                           $(shell echo $$(( $(seed) % 4 + 1 ))),$(MBIST_POWER_UP_CYCLES)),+order=$(word \
+                           $(shell echo $$(( $(seed) % 3 + 1 ))),$(MBIST_POWER_UP_ORDERS)))
+MBIST_POWER_UP_JOBS   := 4
+MBIST_POWER_UP_BAD    := power_up_state_unheld
+
+# the self-test's power-up hold and BIST_EN fall as in the RTL before them
+MBIST_FILE_power_up_state_unheld := rtl/release_1_3/mem_bist.sv
+MBIST_LINES_power_up_state_unheld := 2
+define MBIST_SED_power_up_state_unheld
+s/^\( *assign hold *= launch | \)((busy | bist_enable) & ~exit_done);/\1(busy \& ~exit_done);/
+s/^\( *assign enable_fall = stopped\) & (core_in_reset | test_mode);/\1;/
+endef
+
+.PHONY: mbist-power-up-bench mbist-power-up-bench-bad
+
+# $(call mbist_power_up_runs,FOLDER,RTL FILES,RUNS) writes FOLDER/NAME.log
+# and FOLDER/NAME.status for each run, then FOLDER/verdicts with a line
+# "NAME pass" or "NAME fail" for each.
+define mbist_power_up_runs
+@rm -rf $(1)
+@mkdir -p $(1)
+@printf '%s\n' $(3) | xargs -P $(MBIST_POWER_UP_JOBS) -I RUN sh -c '\
+  name=$$(echo "$$1" | cut -d: -f1); seed=$$(echo "$$1" | cut -d: -f2); args=$$(echo "$$1" | cut -d: -f3 | tr , " "); \
+  timeout $(MBIST_SECONDS) $(MBIST_SIMULATOR) --top $(MBIST_POWER_UP_TOP) $(SIM_OPTIONS) $(MBIST_MODELS) \
+    $(KIT_SRAM_MODELS) $(2) $(MBIST_REFERENCE_RTL) $(MBIST_POWER_UP_BENCH) \
+    --two-state=random:$$seed --two-state-module $(MBIST_POWER_UP_PART) $$args +period_ns=$(MBIST_PERIOD) \
+    > $(1)/$$name.log 2> $(1)/$$name.err; echo $$? > $(1)/$$name.status' sh RUN
+@for run in $(3); do \
+  name=$${run%%:*}; log=$(1)/$$name.log; status=$$(cat $(1)/$$name.status 2>/dev/null || echo none); \
+  if [ "$$status" = 0 ] && ! grep -q 'BENCH FAIL' $$log && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+    echo "$$name pass"; \
+  else \
+    echo "$$name fail"; \
+  fi; \
+done > $(1)/verdicts
+endef
+
+mbist-power-up-bench: mbist-reference
+	@test -f $(MBIST_DESIGN) -a -n "$(MBIST_RTL)" -a -n "$(MBIST_PERIOD)" \
+		|| { echo "mbist-power-up-bench: no file list or clock in $(MBIST_DESIGN)"; exit 1; }
+	$(call mbist_power_up_runs,$(MBIST_POWER_UP_DIR)/rtl,$(MBIST_RTL),$(MBIST_POWER_UP_FORCED) $(MBIST_POWER_UP_DRAWN))
+	@failed=0; \
+	while read name verdict; do \
+	  log=$(MBIST_POWER_UP_DIR)/rtl/$$name.log; \
+	  echo "$$verdict $$name: $$(head -n 1 $$log | sed 's/^power-up: //')"; \
+	  if [ "$$verdict" != pass ]; then \
+	    grep -m 4 -E '^ERROR|Scope' $$log | sed 's/^/    /'; grep -m 3 -i error $(MBIST_POWER_UP_DIR)/rtl/$$name.err | sed 's/^/    /'; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done < $(MBIST_POWER_UP_DIR)/rtl/verdicts; \
+	runs=$$(wc -l < $(MBIST_POWER_UP_DIR)/rtl/verdicts); \
+	if [ "$$runs" != $(words $(MBIST_POWER_UP_FORCED) $(MBIST_POWER_UP_DRAWN)) ]; then \
+	  echo "mbist-power-up-bench: $$runs verdicts for $(words $(MBIST_POWER_UP_FORCED) $(MBIST_POWER_UP_DRAWN)) runs"; exit 1; fi; \
+	if [ $$failed -ne 0 ]; then echo "mbist-power-up-bench: $$failed of $$runs runs fail"; exit 1; fi; \
+	echo "mbist-power-up-bench: all $$runs runs pass"
+
+# Every forced run must fail on the mutant, which is the RTL before the
+# power-up hold.
+mbist-power-up-bench-bad: mbist-reference
+	@test -f $(MBIST_DESIGN) -a -n "$(MBIST_RTL)" -a -n "$(MBIST_PERIOD)" \
+		|| { echo "mbist-power-up-bench-bad: no file list or clock in $(MBIST_DESIGN)"; exit 1; }
+	@rm -rf $(MBIST_POWER_UP_DIR)/mutant
+	@mkdir -p $(MBIST_POWER_UP_DIR)/mutant
+	$(file >$(MBIST_POWER_UP_DIR)/mutant.sed,$(MBIST_SED_$(MBIST_POWER_UP_BAD)))
+	@cp -R rtl $(MBIST_POWER_UP_DIR)/mutant/
+	@file=$(MBIST_FILE_$(MBIST_POWER_UP_BAD)); copy=$(MBIST_POWER_UP_DIR)/mutant/$$file; \
+	sed -f $(MBIST_POWER_UP_DIR)/mutant.sed $$file > $$copy || exit 1; \
+	changed=$$(diff $$file $$copy | grep -c '^>'); \
+	if [ "$$changed" != "$(MBIST_LINES_$(MBIST_POWER_UP_BAD))" ]; then \
+	  echo "mbist-power-up-bench-bad: $(MBIST_POWER_UP_BAD) changes $$changed lines of $$file, not $(MBIST_LINES_$(MBIST_POWER_UP_BAD))"; \
+	  exit 1; \
+	fi
+	$(call mbist_power_up_runs,$(MBIST_POWER_UP_DIR)/mutant/runs,$(addprefix $(MBIST_POWER_UP_DIR)/mutant/,$(MBIST_RTL)),$(MBIST_POWER_UP_FORCED))
+	@passed=0; \
+	while read name verdict; do \
+	  log=$(MBIST_POWER_UP_DIR)/mutant/runs/$$name.log; \
+	  if ! grep -q '^BENCH ' $$log; then \
+	    echo "mbist-power-up-bench-bad: no verdict in run $$name"; grep -m 3 -i error $${log%.log}.err; exit 1; fi; \
+	  echo "$$verdict $$name"; grep -m 2 '^ERROR' $$log | sed 's/^/    /'; \
+	  if [ "$$verdict" = pass ]; then passed=$$((passed + 1)); fi; \
+	done < $(MBIST_POWER_UP_DIR)/mutant/runs/verdicts; \
+	if [ $$passed -ne 0 ]; then echo "mbist-power-up-bench-bad: $$passed forced runs pass $(MBIST_POWER_UP_BAD)"; exit 1; fi; \
+	echo "mbist-power-up-bench-bad: $(MBIST_POWER_UP_BAD) fails every forced run"
