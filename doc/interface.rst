@@ -190,6 +190,8 @@ signal c[n]:
     s_q = g ma_q + (w_i da_q + w_q da_i)          (26 bits)
     c_i[n] = sat(rnd(s_i, 10), 12),   c_q[n] = sat(rnd(s_q, 10), 12)
 
+g is MAIN_GAIN in force for sample n.
+
 The weight is held as an amplitude A (12 bits, unsigned, 1024 is unity) and
 a phase P (10 bits, 2 pi / 1024 a step), and converted by a quarter-wave
 cosine table of 257 entries::
@@ -216,8 +218,8 @@ only at the steps given in section 6.3.
 The combined samples are divided into windows. Window j integrates the
 2,048 samples c[s_j] .. c[s_j + 2047] (1,024 symbols), with s_0 = 0 and
 s_(j+1) = s_j + 2048 + 64. The 64 samples between two windows are not
-integrated: they may have been combined with the weight in force before the
-window end.
+integrated: they are combined with the weight in force before the window
+end.
 
 6.2 Band powers
 ---------------
@@ -360,6 +362,9 @@ inner level, and the update would settle where the inner levels are met on
 average, with the outer levels still decided as inner ones (a gain of 0.4
 for 16-QAM). From H_init a combined signal within the slicer's decision
 distance of the constellation is decided correctly from the start.
+Acquisition from H_init needs the symbol centres on x[2k + 1 - c]: the
+first sample of each pair (sample 0 after a core reset) for EQ_TAPS 4 or 8,
+the second for 6 or 10.
 
 The settings of the equalizer (QAM_ORDER, LMS_SHIFT, REINIT) for symbol k
 are those in force for sample 2k.
@@ -387,7 +392,8 @@ Reset           Effect of this reset alone
 rst_n           From edge F + 1 until edge R + 1 the core is in reset. The
                 datapath, the delay-line fill state, the detector, the
                 steering controller and the taps are cleared, and samples in
-                flight are lost. ``eq_valid`` is low. Samples presented at
+                flight are lost. ``eq_valid`` is low, and ``eq_i`` and
+                ``eq_q`` are 0. Samples presented at
                 edges up to R + 1 are dropped; the first sample accepted is
                 the first with ``br_valid`` high at edge R + 2 or later, and
                 it is sample 0. The control registers and the committed
@@ -597,8 +603,8 @@ Figure                  Steps  Rule
 output latency          16     symbol k is on ``eq_i`` and ``eq_q``, with ``eq_valid`` high,
                                from edge E(2k + 17) + 1 to edge E(2k + 17) + 2
 tap latency             11     see below
-window result           12     the window registers of window j keep their values up to
-                               edge E(s_j + 2047 + 12) and change at most 48 cycles after it
+window result           11     the window registers of window j keep their values up to
+                               edge E(s_j + 2047 + 11) and change at most 48 cycles after it
 ======================  =====  ============================================================
 
 The output latency is INFO[15:8] and the tap latency INFO[23:16]. TAP reads
@@ -607,7 +613,9 @@ for two cycles after sample n, with n - 11 = 2m, every tap register holds
 H_m. With n - 11 = 2m + 1, the even-t taps hold H_m and the odd-t taps hold
 sat(H_m + U_(m-4), 24), where U_(m-4) counts as 0 if a REINIT at symbol
 m or earlier dropped it. Before sample 11 the taps hold their initial
-values.
+values. While samples flow, a read that reaches the slave at edge Y returns
+the registers as this rule gives them after the last sample accepted at or
+before edge Y - 2, or at or before edge Y - 3.
 
 12 Test
 =======
@@ -616,6 +624,8 @@ With ``test_mode`` high, the AXI domain is clocked from ``clk`` and both
 reset synchronizers are bypassed, so ``rst_n`` and ``s_axi_aresetn`` act
 directly: the core is in reset while ``rst_n`` is low, and the first sample
 is accepted at the first rising edge of ``clk`` after ``rst_n`` rises.
+The edge A of section 9 is then an edge of ``clk``, and a commit applies
+from edge A + 4 as in section 9.
 ``scan_en`` high shifts the eight chains from ``scan_in`` to
 ``scan_out`` on rising edges of ``clk``. The clock gates pass every edge
 while ``scan_en`` is high. The SRAMs are not in the chains.
@@ -769,7 +779,9 @@ edge R + 1, and BUSY falls and ABORTED is set at edge R + 2. The core is
 not held in reset in test mode, so a sample accepted at edge R or R + 1
 would reach the SRAMs while BIST_EN is still high. A tester must therefore
 keep ``rst_n`` low until BUSY has fallen, or keep ``br_valid`` low up to
-edge R + 2 after a release during a test.
+edge R + 2 after a release during a test. With ``test_mode`` high,
+``clk`` runs at 25 MHz or slower, the clock at which test mode is timed
+(hand-off notes, section 7).
 
 13.7 Test procedure
 -------------------

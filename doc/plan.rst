@@ -685,8 +685,9 @@ paths get hold repair in the shift mode (section 4).
 In test mode the AXI domain runs on ``clk`` and both synchronizers are
 bypassed, so the chains mix both domains freely. The clock gates take
 ``scan_en`` on their test enable and pass every edge while it is high. The
-chains shift at 25 MHz on ``clk`` alone. The SRAMs are not in the chains,
-and their BIST is held off in the wrapper.
+chains shift at 25 MHz on ``clk`` alone. The SRAMs are not in the chains.
+In releases 1.0 to 1.2 their BIST is held off in the wrapper; release 1.3
+tests them through their BIST ports (section 10).
 
 8 Release 1.1
 =============
