@@ -821,17 +821,25 @@ starts one, the second stage keeps the core in reset. A test that a core
 release aborts therefore ends its exit before the first functional access.
 With no test the hold is low and the core leaves reset at the edges of
 1.2. The hold enters the synchronizer at a flop input, so the core reset
-cannot glitch.
+cannot glitch. BIST_EN has no reset of its own. Should it power up high
+with BUSY low, the hold takes that state as a test in its exit: BUSY
+rises, the SRAM clocks run and the core is held until BIST_EN has fallen.
+BIST_EN falls only at an edge at which the core is in reset, or in test
+mode, where the tester's rule of the specification, section 13.6, keeps
+samples off the exit edges.
 
 Each macro takes its BIST_CLK from its CLK net, because BIST_EN selects
 between the two inside the macro and the kit's Liberty times the read data
 from CLK alone. Each delay line's SRAM clock gate is also enabled from the
 edge that starts a test to the end of its exit, so that every macro sees an
 idle edge before BIST_EN rises even when its clock was stopped in the core
-reset. ``u_mbist`` sits on its own clock gate, on a branch of its own
-from the root, enabled while a test runs, a START is pending or the AXI
-reset is seen, with its test enable on ``scan_en``; on the workload it
-draws leakage only.
+reset. The registers behind that gate that have a reset (the delay lines'
+selects, live flags and outputs, and the diversity line's previous delay)
+advance only on a step, since in test mode the core leaves reset at a
+release while the exit still keeps the gate open. ``u_mbist`` sits on its
+own clock gate, on a branch of its own from the root, enabled while a test
+runs, a START is pending or the AXI reset is seen, with its test enable on
+``scan_en``; on the workload it draws leakage only.
 
 Each functional port is enabled by its MEN alone, with the operation pins
 static (A_WEN high and A_REN low, B_REN high and B_WEN low), as the kit's

@@ -516,8 +516,10 @@ locked bench, 11 cases         every 1.1 case but ``steer_fade``    sign-off: RT
                                below                                netlists
 ``test_mode_mbist_tb``         a test and two releases during a     sign-off extra bench on RTL;
                                test in test mode                    simulator (``mbist-test-mode-bench``)
-self-test bench, 8 runs        fault classes, aborts, kit rule,     simulator (``make mbist-bench``)
+self-test bench, 9 runs        fault classes, aborts, kit rule,     simulator (``make mbist-bench``)
                                traffic against release 1.2
+power-up bench, 28 runs        two-state power-up from a drawn      simulator (``make mbist-power-up-bench``)
+                               state, kit rule, traffic against 1.2
 BIST_EN assertion              the kit's rule in the SRAM wrapper   every RTL run of every bench
 =============================  ===================================  ======================================
 
@@ -561,16 +563,36 @@ axi_reset_abort       AXI resets at odd and even edges during a test, registers 
                       full test after them
 test_mode             the self-test in test mode: a passing and a failing test, START around
                       the release, three releases during a test, an AXI reset
+test_mode_gap         in test mode with delays 0 and FRAC 0, releases at A + 600, A + 3001
+                      and A + 10 with ``br_valid`` low for 20, 1000 and 1 edges after R + 2,
+                      traffic equal to 1.2 released at R from sample 0, symbol 0 = 0 + 0j
 ====================  =====================================================================
 
 A checker at every macro compares each edge with the expected operation
 and test window, and asserts the kit's BIST_EN rule and that the two ports
-never access one address in one cycle. ``make mbist-bench-bad`` applies 32
-mutants to copies of the RTL and fails unless each fails the bench: 19 of
+never access one address in one cycle. ``make mbist-bench-bad`` applies 34
+mutants to copies of the RTL and fails unless each fails the bench: 21 of
 the project (enables and hold at entry and exit, the SRAM clock, the
-compare and record, the sequence and background, START decode and
-refusal) and the 13 self-test mutants of the sign-off's draw, each
-reproduced as an edit.
+delay-line registers moving at exit edges, the compare and record, the
+sequence and background, START decode and refusal) and the 13 self-test
+mutants of the sign-off's draw of R35, each reproduced as an edit.
+
+The power-up bench (``tb/release_1_3/power_up_tb.sv``) runs the design in
+two states from a start state that the simulator draws, as flops power up
+at 0 or 1, beside release 1.2 in four states. Both resets are held low for
+4 to 200 AXI cycles and released in either order or together, as section 8
+of the specification asks, with no START, and samples then follow at every
+edge and are compared with 1.2. Four runs force BIST_EN to 1 and BUSY to 0
+at power-up, with the stop register at 0 or 1; 24 take the drawn state as
+it is. Each run keeps the SRAM wrappers' assertion on from the second edge
+and checks the kit's BIST_EN rule at every macro port itself, since the
+assertion's past values start at a macro's first edge and miss a change
+made before it. The design's other assertions start at the third edge,
+when the core reset has reached every register. A reset net drawn low at
+time 0 is pulsed high for 1 ps, because an edge-triggered reset process
+would otherwise never clear a register on a stopped clock, where silicon's
+level does. ``make mbist-power-up-bench-bad`` runs the forced runs on the
+RTL without the power-up hold, and each must fail.
 
 Two of those 13 survive the sign-off's own runs, and each fails the
 self-test bench. The more-than-one-bit flag of bank 3 (draw number 18)
