@@ -247,9 +247,12 @@ endef
 # Mutants of the sign-off's draw
 # --------------------------------------------------------------------------
 
-# Every self-test mutant that the sign-off of release 1.3 drew, numbered as
-# in its mutants.csv. The sign-off changes one gate of the elaborated design,
-# so each edit below is scoped to the one instance that the draw names.
+# Every self-test mutant that the sign-off of release 1.3 drew in R35,
+# numbered as in its mutants.csv. The draw of R38, on the RTL with the
+# delay-line and power-up mends, holds the same thirteen as numbers 0, 4,
+# 18, 19, 21, 30, 28, 91, 94, 97, 102, 103 and 104, in the order below. The
+# sign-off changes one gate of the elaborated design, so each edit below is
+# scoped to the one instance that the draw names.
 MBIST_SIGNOFF_MUTANTS := signoff_0_checkerboard_even_bit_high signoff_4_core_release_bypass_high \
                          signoff_18_multiple_flag_bank3 signoff_19_read_address_ascending \
                          signoff_21_read_outside_last_element signoff_25_hold_without_exit \
