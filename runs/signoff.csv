@@ -28,19 +28,19 @@ combiner_equalizer-1.2,synth_cells,37369
 combiner_equalizer-1.2,timed_endpoints,27506
 combiner_equalizer-1.2,wire_length_um,1.71125e+06
 combiner_equalizer-1.3,bench_throughput_mbaud,66.67
-combiner_equalizer-1.3,cell_area_um2,673006
+combiner_equalizer-1.3,cell_area_um2,672948
 combiner_equalizer-1.3,core_area_um2,1.85589e+06
 combiner_equalizer-1.3,die_area_um2,1.87724e+06
-combiner_equalizer-1.3,excepted_endpoints,7744
+combiner_equalizer-1.3,excepted_endpoints,7746
 combiner_equalizer-1.3,exceptions,13
-combiner_equalizer-1.3,hold_slack_ns,0.159572
+combiner_equalizer-1.3,hold_slack_ns,0.156337
 combiner_equalizer-1.3,max_delays_ns,56.4
 combiner_equalizer-1.3,period_ns,7.5
-combiner_equalizer-1.3,power_mw,59.9446
-combiner_equalizer-1.3,setup_slack_ns,0.189003
-combiner_equalizer-1.3,synth_cells,38581
-combiner_equalizer-1.3,timed_endpoints,28578
-combiner_equalizer-1.3,wire_length_um,1.82042e+06
+combiner_equalizer-1.3,power_mw,60.1819
+combiner_equalizer-1.3,setup_slack_ns,0.127019
+combiner_equalizer-1.3,synth_cells,38416
+combiner_equalizer-1.3,timed_endpoints,28579
+combiner_equalizer-1.3,wire_length_um,1.93031e+06
 combiner_equalizer-eco,bench_throughput_mbaud,66.67
 combiner_equalizer-eco,cell_area_um2,661986
 combiner_equalizer-eco,core_area_um2,1.85589e+06
