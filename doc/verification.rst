@@ -518,8 +518,8 @@ locked bench, 11 cases         every 1.1 case but ``steer_fade``    sign-off: RT
                                test in test mode                    simulator (``mbist-test-mode-bench``)
 self-test bench, 9 runs        fault classes, aborts, kit rule,     simulator (``make mbist-bench``)
                                traffic against release 1.2
-power-up bench, 28 runs        two-state power-up from a drawn      simulator (``make mbist-power-up-bench``)
-                               state, kit rule, traffic against 1.2
+power-up bench, 28 runs        two-state power-up from a drawn      simulator (``mbist-power-up-bench``)
+                               state, kit rule, traffic as 1.2
 BIST_EN assertion              the kit's rule in the SRAM wrapper   every RTL run of every bench
 =============================  ===================================  ======================================
 
@@ -594,31 +594,39 @@ would otherwise never clear a register on a stopped clock, where silicon's
 level does. ``make mbist-power-up-bench-bad`` runs the forced runs on the
 RTL without the power-up hold, and each must fail.
 
-Two of those 13 survive the sign-off's own runs, and each fails the
-self-test bench. The more-than-one-bit flag of bank 3 (draw number 18)
-matters only when a read of a good macro returns a wrong bit, which no
-bench without an SRAM fault can make. The port-A BIST enable held high
-(102) writes, in every read cycle, the word that the read expects and that
-the macro already holds, and on idle edges words that are written again
-before any read; the sign-off's mutant runs carry no assertion, so the
-wrapper's BIST_EN rule cannot see it there either. A third, the test
-bypass of the self-test's release synchronizer held high (4), shows only
-in test mode, which the locked bench holds low; the test-mode bench
-catches it in the sign-off's run, but an extra bench does not count at a
-release.
+Two of those 13 survive the sign-off's own runs, and each fails the self-
+test bench. The more-than-one-bit flag of bank 3 (draw number 18) matters
+only when a read of a good macro returns a wrong bit, which no bench
+without an SRAM fault can make. The port-A BIST enable held high (102 in
+the draw of R35, 104 in that of R38) writes, in every read cycle, the word
+that the read expects and that the macro already holds, and on idle edges
+words that are written again before any read; the sign-off's mutant runs
+carry no assertion, so the wrapper's BIST_EN rule cannot see it there
+either. A third, the test bypass of the self-test's release synchronizer
+held high (4), shows only in test mode, which the locked bench holds low;
+the test-mode bench catches it in the sign-off's run, but an extra bench
+does not count at a release.
 
-The sign-off of release 1.3 (R35) measured the figures below. They count
+The sign-off of release 1.3 (R38) measured the figures below. They count
 the extra benches, which a release does not (release 1.3 in the README).
 
 ==============================  ==========================
 Figure                          Release 1.3
 ==============================  ==========================
 lines covered                   99.3 % (874 of 880)
-branches covered                96.0 % (290 of 302)
+branches covered                96.1 % (293 of 305)
 mutants caught, all modules     27 of 30
-mutants caught, control logic   19 of 20
+mutants caught, control logic   18 of 20
 ==============================  ==========================
 
 The survivors are two of section 6 (``u_input.step`` never reset and
 ``u_steering.saved_amplitude[1]``), the more-than-one-bit flag of bank 3
-and, in the control draw, the port-A BIST enable held high, as above.
+and, in the control draw, the port-A BIST enable held high, as above, and
+``step`` stuck at 1 as the enable of the diversity line's ``refill_2``
+alone (draw number 92). The SRAM gate passes an edge without a step only
+while a test runs or exits; out of test mode the core is then in reset,
+and after a release in test mode ``refill_1``, which keeps its own
+enable, holds its reset value through R + 2 when the tester follows
+section 13.6 of the specification, so ``refill_2`` loads 0 either way. No
+bench that keeps to the specification can tell that mutant from the
+design; this is reasoning, not a proof (run record R38).
