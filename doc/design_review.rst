@@ -270,13 +270,13 @@ release 1.3 that covers it.
    * - MB1
      - The core reset is released at edge R during a test with ``br_valid`` high. The test drops BIST_EN at R + 2 while it still accesses, and sample 0 is written at R + 3. The kit forbids any access at the edge before and after a BIST_EN change, so a test access and the first functional write fall outside the datasheet, and the fill logic later reads test data as a sample. The kit's Liberty has no check on BIST_EN, so neither timing analysis nor the kit's model shows it.
      - high
-     - Every entry and exit has an edge with BIST_MEN low before BIST_EN changes and an idle edge after it. The core reset synchronizer holds the core in reset until an aborted test has exited, three edges at most. The SRAM clock gates run from the edge that starts a test, so the macros see an idle edge before BIST_EN rises. The BIST_EN paths are bounded by a maximum and a minimum delay with a written reason.
-     - self-test bench runs ``release_abort`` (releases at a read, a write, A and A + 5122, with samples at R + 2 to R + 4 dropped and traffic equal to 1.2 released three edges later), ``axi_reset_abort`` and ``test_mode``, with the kit's BIST_EN rule asserted at every macro and port (``make mbist-bench``, 19 own mutants in ``make mbist-bench-bad``); case ``mbist`` in the sign-off's bench on RTL and netlists (R35); the BIST_EN bounds timed by the sign-off, 1.32 ns to spare on the maximum and 0.22 ns on the minimum
+     - Every entry and exit has an edge with BIST_MEN low before BIST_EN changes and an idle edge after it. The core reset synchronizer holds the core in reset until an aborted test has exited, three edges at most. The SRAM clock gates run from the edge that starts a test, so the macros see an idle edge before BIST_EN rises; the registers with a reset behind them advance only on a step, since in test mode the core leaves reset during the exit. BIST_EN high with BUSY low at power-up exits through the hold, and BIST_EN falls only at an edge with the core in reset or in test mode. The BIST_EN paths are bounded by a maximum and a minimum delay with a written reason.
+     - self-test bench runs ``release_abort`` (releases at a read, a write, A and A + 5122, with samples at R + 2 to R + 4 dropped and traffic equal to 1.2 released three edges later), ``axi_reset_abort``, ``test_mode`` and ``test_mode_gap`` (releases in test mode with delays 0 and samples from R + 3 or later, traffic equal to 1.2 from sample 0), with the kit's BIST_EN rule asserted at every macro and port (``make mbist-bench``, 21 own mutants in ``make mbist-bench-bad``); power-up bench from drawn register states with its own check of the rule (``make mbist-power-up-bench``, and ``-bad`` on the RTL without the power-up mend); case ``mbist`` in the sign-off's bench on RTL and netlists (R38); the BIST_EN bounds timed by the sign-off, 1.20 ns to spare on the maximum and 0.22 ns on the minimum
    * - MB2
      - START reaches the slave at AXI edge R + 1, which the slave counts as a core in reset, so it answers OKAY, but the core edge that takes it comes after the core has left reset. Started, the test overrides the functional writes; declined, the status is undefined.
      - high
      - The test starts only if the core is still in reset at the core edge that takes START. Otherwise ABORTED is set and no BIST pin moves.
-     - case ``mbist`` (START at R + 1 with traffic, ABORTED read back, symbols against the model) in the sign-off's bench on RTL and netlists (R35); self-test bench run ``start_at_release`` (no BIST pin moves, traffic equal to 1.2); mutant ``start_at_release_accepted`` fails both
+     - case ``mbist`` (START at R + 1 with traffic, ABORTED read back, symbols against the model) in the sign-off's bench on RTL and netlists (R38); self-test bench run ``start_at_release`` (no BIST pin moves, traffic equal to 1.2); mutant ``start_at_release_accepted`` fails both
    * - MB3
      - Results kept in the AXI domain see one compare in two, since a read element compares a word in every core cycle, so a failing read is missed or the wrong first failure is recorded. Core-domain copies on the free axi_clk tree would also pull its mean arrival, which must stay within 50 ps.
      - high
@@ -286,9 +286,9 @@ release 1.3 that covers it.
      - The power goal would be judged on a figure known to be low. Release 1.2 drives MEN with WEN, and MEN with REN, from one net, so the sign-off charges an access of duty d at d squared, about 6.2 mW under the macros' energy on the workload, and 1.2 draws about 60 mW against its 57.0 mW goal.
      - high
      - Release 1.3 enables each functional port by MEN alone with static operation pins, so the sign-off charges each access at its duty. The README states 1.2's miss on the corrected basis and sets the project's own estimate beside the signed power of 1.0 to 1.2. The goal of 1.3 is 1.2's corrected power plus 0.5 mW, derived before the first layout.
-     - ``make sram-power-estimate`` and ``sram-power-estimate-1.3`` (1.2: 60.02 mW; 1.3: 60.13 mW counted, 59.94 mW signed, the signed SRAM group 0.18 mW below the count), goal ``power_mw`` at most 60.52 in the 1.3 configuration, met in R35; README, power rows and release 1.2 section
+     - ``make sram-power-estimate`` and ``sram-power-estimate-1.3`` (1.2: 60.02 mW; 1.3: 60.36 mW counted, 60.18 mW signed, the signed SRAM group 0.18 mW below the count), goal ``power_mw`` at most 60.52 in the 1.3 configuration, met in R38; README, power rows and release 1.2 section
    * - MB5
      - The 1.2 netlist fills 53.6% of the rows and the flow stops above 55%, about 14,800 um2 more. A test unit of 2,000 cells with a 32-bit capture register per bank and hold repair on 212 new macro inputs comes to about 57%.
      - medium
      - The compare is split where the 5.25 ns read-data delay needs it, without a register on every bit. ``mem_bist`` was sized from a trial synthesis before its RTL was final, and 1.3's starting utilization is stated beside 1.2's. A bound above 55% is taken only with a global route free of overflow.
-     - trial syntheses of ``mem_bist`` in ``runs/09_release_1_3.rst`` (20,299 and 16,404 um2), 55.6% at the floorplan against 53.6% for 1.2, global route of R35 with no gcell edge short of tracks, ``doc/layout_congestion_1_3.png``
+     - trial syntheses of ``mem_bist`` in ``runs/09_release_1_3.rst`` (20,299 and 16,404 um2), 55.4% at the floorplan against 53.6% for 1.2, global route of R38 with no gcell edge short of tracks, ``doc/layout_congestion_1_3.png``
