@@ -731,7 +731,9 @@ after a change of its BIST_EN. BIST_EN therefore rises after edge A + 1
 with no access at edges A + 1 and A + 2. Every test ends the same way,
 whether it passed, failed or was aborted: one edge with no access, BIST_EN
 falling after it, and one more edge with no access, at which BUSY falls.
-A passed or failed test ends with edges A + 5123 and A + 5124.
+A passed or failed test ends with edges A + 5123 and A + 5124. Should
+BIST_EN power up high, the power-up resets of section 8 end it by the same
+exit, with the core in reset.
 
 A release of the core reset during a test aborts it. The core domain sees
 the release at edge R + 2, at which the last access is made. BIST_EN falls
