@@ -400,6 +400,36 @@ decided something.
      - 0
      - as R35
      - ``09_release_1_3.rst``
+   * - R38
+     - ac98857, 1.3 RTL mended at 9d6921f
+     - 1.3 sign-off of the new layout, SIGNOFF PASS with ``--record``
+     - +0.127
+     - 0.00
+     - +0.157, fast corner
+     - 0
+     - 0
+     - 672,948 um2, 60.18 mW
+     - ``10_release_1_3_mends.rst``
+   * - R39
+     - f9f45cc, clean checkout
+     - ``make signoff``, SIGNOFF PASS for 1.0, 1.1, 1.2 and 1.3, 67 of 67 steps
+     - +0.127
+     - 0.00
+     - +0.157, fast corner
+     - 0
+     - 0
+     - as R38, the same four GDS
+     - ``10_release_1_3_mends.rst``
+   * - R40
+     - c75de05, the build of R38
+     - ``signoff run --release`` of 1.3, SIGNOFF FAIL on the mutants alone (25 of 30, 26 needed)
+     - +0.127
+     - 0.00
+     - +0.157, fast corner
+     - 0
+     - 0
+     - as R38
+     - ``10_release_1_3_mends.rst``
 
 The power of R19 is read by group, unit and register load rate in
 ``07_power_reading.rst``, before any change of release 1.2. The SRAM power

@@ -22,31 +22,32 @@ can take it in place of 1.2.
 
 The table below gives each target of the specification against the
 measured figure of release 1.3 and the run that made it (`runs/runs.rst`),
-with releases 1.2, 1.1 and 1.0 beside it. Run R35 is the sign-off of the
-1.3 layout with the sources, flow and configuration of commit `c17d68f`
-(SIGNOFF PASS, figures recorded in `runs/signoff.csv` by `f95bccd`). Run
+with releases 1.2, 1.1 and 1.0 beside it. Run R38 is the sign-off of the
+1.3 layout of the mended 1.3 RTL, with the sources, flow, views and
+configuration of commit `ac98857` (SIGNOFF PASS, figures recorded in
+`runs/signoff.csv` by `f9f45cc`). Run
 R27 is the sign-off of 1.2, and R19 the ECO of release 1.1 on the 1.0
 layout R13.
 
-| Target | Specification | 1.3 (R35) | 1.2 (R27) | 1.1 (R19) | 1.0 (R13) |
+| Target | Specification | 1.3 (R38) | 1.2 (R27) | 1.1 (R19) | 1.0 (R13) |
 |---|---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 7.5 ns | setup slack +0.189 ns | +0.310 ns | +0.337 ns | +0.349 ns |
-| Hold, slow and fast corners, 50 ps uncertainty | no violation | +0.160 ns (fast), +0.463 ns (slow) | +0.160 ns, +0.459 ns | +0.146 ns, +0.451 ns | +0.165 ns, +0.453 ns |
-| Scan shift mode | 25 MHz | setup slack +21.4 ns, hold +0.160 ns | +21.4 ns, +0.160 ns | +21.4 ns, +0.146 ns | +21.4 ns, +0.165 ns |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 7.5 ns | setup slack +0.127 ns | +0.310 ns | +0.337 ns | +0.349 ns |
+| Hold, slow and fast corners, 50 ps uncertainty | no violation | +0.158 ns (fast), +0.414 ns (slow) | +0.160 ns, +0.459 ns | +0.146 ns, +0.451 ns | +0.165 ns, +0.453 ns |
+| Scan shift mode | 25 MHz | setup slack +21.8 ns, hold +0.156 ns | +21.4 ns, +0.160 ns | +21.4 ns, +0.146 ns | +21.4 ns, +0.165 ns |
 | Throughput at full input rate | at least 66.5 Mbaud | 66.67 Mbaud, bench `workload` | 66.67 Mbaud | 66.67 Mbaud | 66.67 Mbaud |
 | Bit-exact to the model with random valid gaps | every symbol | every symbol, locked 1.1 bench, every case | every symbol | every symbol | every symbol |
 | Diversity delay step of 1/256 sample across a whole sample | no output disturbed beyond the interpolation error | within 89.28 LSB of the ideal, bench `delays` | the same | the same | 1,849 LSB off |
-| Power on the workload, typical corner, no glitches counted, as signed | own goals: 1.2 at most 57.0 mW, 1.3 at most 60.52 mW | 59.94 mW | 53.84 mW | 66.34 mW | 59.30 mW |
-| Power with the SRAM accesses counted at the macros' clocks (`make sram-power-estimate`, `sram-power-estimate-1.3`) | same goals | 60.13 mW | 60.02 mW, goal missed | 70.94 mW | 65.47 mW |
+| Power on the workload, typical corner, no glitches counted, as signed | own goals: 1.2 at most 57.0 mW, 1.3 at most 60.52 mW | 60.18 mW | 53.84 mW | 66.34 mW | 59.30 mW |
+| Power with the SRAM accesses counted at the macros' clocks (`make sram-power-estimate`, `sram-power-estimate-1.3`) | same goals | 60.36 mW | 60.02 mW, goal missed | 70.94 mW | 65.47 mW |
 | Memory self-test | own, interface specification section 13 | March C-, two backgrounds, 5,124 cycles, every fault class of the plan found in each bank | none | none | none |
-| Standard cells | about 32,000 planned, 64,000 at most | 38,581 synthesized, 47,096 placed | 37,369, 45,467 | 37,801, 46,323 | 37,001, 44,101 |
+| Standard cells | about 32,000 planned, 64,000 at most | 38,416 synthesized, 47,012 placed | 37,369, 45,467 | 37,801, 46,323 | 37,001, 44,101 |
 | Outline | L, 1.6:1 box, notch 40% x 45%; die at most 1,880,000 um2 | 1,730.40 x 1,084.86 um, 1,877,242 um2, as 1.2 | the same | the same | the same |
-| Starting utilization | 52% of the area left by SRAMs and halos | outline of 1.0 kept: 55.6% for the 1.3 netlist, over the flow's 55% (1.3's own bound 57%, see below), 63.6% as placed without fill or decaps | 53.6%, 61.6% | 53.5%, 62.5% | 52.4% at the floorplan, 60.0% as placed |
-| Scan | 8 chains within 10% | 8 chains of 510 to 516 flops with the self-test registers, flushed | 494 to 500 | 476 to 498 | 474 to 475 |
-| Port-register skew | 2% of the period or 300 ps | 0.044 ns (core_clk), 0.006 ns (axi_clk) in func, 0.215 ns in shift | 0.067, 0.011, 0.085 ns | 0.031, 0.007, 0.075 ns | 0.040, 0.007, 0.063 ns |
-| Mean clock arrival against the release replaced (drop-in) | within 50 ps at each corner | against 1.2: core_clk -21 ps slow, -6 ps fast; axi_clk +12 ps, +9 ps | against 1.1: +2, +0; +28, +10 ps | -- | -- |
+| Starting utilization | 52% of the area left by SRAMs and halos | outline of 1.0 kept: 55.4% for the 1.3 netlist, over the flow's 55% (1.3's own bound 57%, see below), 63.5% as placed without fill or decaps | 53.6%, 61.6% | 53.5%, 62.5% | 52.4% at the floorplan, 60.0% as placed |
+| Scan | 8 chains within 10% | 8 chains of 511 to 516 flops with the self-test registers, flushed | 494 to 500 | 476 to 498 | 474 to 475 |
+| Port-register skew | 2% of the period or 300 ps | 0.103 ns (core_clk), 0.014 ns (axi_clk) in func, 0.236 ns in shift | 0.067, 0.011, 0.085 ns | 0.031, 0.007, 0.075 ns | 0.040, 0.007, 0.063 ns |
+| Mean clock arrival against the release replaced (drop-in) | within 50 ps at each corner | against 1.2: core_clk +14 ps slow, +6 ps fast; axi_clk +23 ps, +15 ps | against 1.1: +2, +0; +28, +10 ps | -- | -- |
 | Transition | 1.0 ns on every net (own design rule) | no pin over | no pin over | no pin over | no pin over |
-| Static IR drop | 3% per rail | 0.067% (0.80 mV), fed only at the top's TopMetal2 strap crossings | 0.067% | 0.068% | 0.068% |
+| Static IR drop | 3% per rail | 0.100% (1.19 mV), fed only at the top's TopMetal2 strap crossings | 0.067% | 0.068% | 0.068% |
 | DRC, LVS, antennas, routing | clean | clean, decaps included | clean | clean | clean |
 
 The 1.2 layout is pictured in `doc/layout_1_2.png`, and the global-route
@@ -69,15 +70,17 @@ sources as patches in `eco/`), release 1.2 from its own RTL
 gating testbench of its own, release 1.3 from its own RTL
 (`rtl/release_1_3/`, `flow/release_1_3/`) with the memory self-test, the
 locked 1.1 bench with a self-test case, a self-test testbench with a fault
-model of the SRAM and a test-mode bench, the hand-off views of the four
+model of the SRAM, a test-mode bench and a power-up bench from drawn
+register states, the hand-off views of the four
 releases with the LEF and Liberty committed in `views/`, `views/1.1/`,
 `views/1.2/` and `views/1.3/`,
 shift-mode SDCs and timing models for the top, the density reading of the
 block (`doc/handoff.rst`, section 11), the hand-off notes with a check of
 the views from a minimal top, the whole sign-off of 1.0 (R13), of the ECO
-(R19), of 1.2 (R27) and of 1.3 (R35), releases 1.1 (R23, R24) and 1.2
-(R28 to R31), and the clean rebuild of all four (R36). The release run of
-1.3 (R37) fails only its mutant bar, so 1.3 is a release candidate. The review items of
+(R19), of 1.2 (R27) and of 1.3 (R38, the layout of the 1.3 RTL with its
+SRAM clock-gate faults mended), releases 1.1 (R23, R24) and 1.2 (R28 to
+R31), and the clean rebuild of all four (R39). The release run of 1.3
+(R40) fails only its mutant bar, so 1.3 is a release candidate. The review items of
 `doc/design_review.rst`, R1 to R24, E1 to E3, ER1 to ER5, PR1 to PR3 and
 MB1 to MB5, each have their test or run. ER3 is built as the plan
 now gives it: an overlap of both resets from core edge R + 1 returns the
@@ -88,17 +91,21 @@ RTL freeze: the 1.0 RTL is frozen at `dcc1add` and unchanged. The 1.1 RTL
 is the 1.0 RTL with `eco/01_rtl.patch`. The 1.2 RTL (`rtl/release_1_2/`
 with the unchanged files of `rtl/`) is frozen at `5c6043c`, before its
 closure runs. The 1.3 RTL (`rtl/release_1_3/` with the 1.2 and 1.0 files
-that `designs/combiner_equalizer_1_3.json` names) is frozen at `3112d18`,
-before its closure runs.
+that `designs/combiner_equalizer_1_3.json` names) was frozen at `3112d18`,
+before its closure runs, and changed once after sign-off, at `9d6921f`,
+to mend two faults at the SRAM clock gates (release 1.3 below); it is
+frozen there.
 
 Open: the hand-off views have been read by the minimal top of
-`make handoff-check` only, not by the modem top, and 328 of the 334
+`make handoff-check` only, not by the modem top, and 334 of the 338
 functional arcs of the 1.3 slow model move by more than 20 ps against 1.2
 (`doc/handoff_arcs_1_3.rst`), so the top must be timed again with them.
 In the sign-off's draw of 1.3, three mutants are caught only by the
 project's own benches, two of them (a compare flag and a self-test enable)
-only with a faulty SRAM and one only in test mode, and two mutants of 1.2
-survive; `doc/verification.rst` gives the reasons. At a release the
+only with a faulty SRAM and one only in test mode, two mutants of 1.2
+survive, and one mutant of the delay line's step enable survives that no
+bench keeping to the specification can tell from the design (reasoned,
+not proved); `doc/verification.rst` gives the reasons. At a release the
 sign-off counts the locked bench alone, which then catches 25 of 30 where
 26 are needed, so the release run of 1.3 fails (release 1.3 below). The block carries no metal fill, and
 every density window of the block lies below a minimum on some layer,
@@ -108,8 +115,9 @@ self-test has been run in simulation only.
 
 ## Release 1.3
 
-Version 1.3 is the layout R35 of the 1.3 RTL, signed off (R35, R36) and a
-release candidate, since its release run fails the mutant bar (below). It
+Version 1.3 is the layout R38 of the 1.3 RTL as mended at `9d6921f`,
+signed off (R38, R39) and a release candidate, since the release run fails
+the mutant bar (below). It
 has the function of 1.2 with a memory built-in self-test of the four SRAMs
 (interface specification, section 13; plan, section 10). With no test
 started it behaves as 1.2 in
@@ -131,71 +139,82 @@ whether more than one bit failed.
 | Compare split in the read cycle, record in place behind a gate per bank | the read data arrive 5.25 ns after the clock, and the rows had 14,800 um2 of room (MB5) |
 | BIST_EN paths bounded by 5.9 ns at most and 1.45 ns at least (`constraints/release_1_3/bist.sdc`) | the kit's Liberty has no check on BIST_EN |
 | Self-test clock branch built on its own and hung at the core mean; every synchronizer stage at its pin | built with the rest, the self-test branch padded the free tree with 32 buffers and 0.5 mW (R34) |
+| The delay lines' registers with a reset advance only on a step, also while a test or its exit opens their SRAM clock gates | in test mode the core leaves reset at a release while the exit still runs; the registers moved without a sample, and with DELAY 0 symbol 0 was wrong (`9d6921f`) |
+| BIST_EN high with BUSY low, which only power-up gives, exits through the hold as a test does, and BIST_EN falls only at an edge with the core in reset or in test mode | BIST_EN has no reset; cleared with the SRAM clocks stopped, its change met the write of sample 0 at the macros' next edge (`9d6921f`) |
 
-Release 1.3 fills 55.6% of the rows at the floorplan, beside 53.6% for
+The last two rows mend faults found after the first 1.3 sign-off. Each has
+a test that fails on the RTL before the mend and passes after it: the
+self-test bench's `test_mode_gap` (releases in test mode with delays 0 and
+samples from R + 3 on, traffic equal to 1.2 from sample 0), and the
+power-up bench (`make mbist-power-up-bench`: 28 runs from drawn register
+states, four of them from BIST_EN high and BUSY low, with the wrappers'
+assertion and the bench's own check of the kit's BIST_EN rule). Their
+record is `runs/10_release_1_3_mends.rst`.
+
+Release 1.3 fills 55.4% of the rows at the floorplan, beside 53.6% for
 1.2, which is over the flow's bound of 55%. It is taken to its own bound of
-57%, because its global route leaves no gcell edge short of tracks (109
-tracks on 68 edges above the capacity that the layer adjustments hold
+57%, because its global route leaves no gcell edge short of tracks (110
+tracks on 66 edges above the capacity that the layer adjustments hold
 back, against 50 on 50 for 1.2 and 90 on 50 for 1.0, and 0 edges short of
 tracks in each). The congestion at the macros' pin edges was read at global
 route before the detailed route (`doc/layout_congestion_1_3.png`). The
 outline, pins and pin order, SRAM places, every supply shape and the feed
-points equal those of 1.2, and each clock's mean arrival lies within 21 ps
+points equal those of 1.2, and each clock's mean arrival lies within 23 ps
 of 1.2's (`make outline-check-1.3`, `pins-check-1.3`, `macros-check-1.3`,
 `supply-shapes-check-1.3`, `supply-sources-check-1.3`,
 `clock-arrival-check-1.3`, each with a `-bad` target that must fail). The
-functional SRAM read paths keep 0.58 to 1.14 ns of slack at the slow
+functional SRAM read paths keep 0.90 to 1.04 ns of slack at the slow
 corner (1.2: 0.95 to 1.32 ns), since the read data also enter the compare,
-whose own paths keep 0.17 to 0.33 ns. The BIST_EN bounds hold with 1.32 ns
+whose own paths keep 0.27 to 0.30 ns. The BIST_EN bounds hold with 1.20 ns
 to spare on the maximum (slow corner) and 0.22 ns on the minimum (fast). The hand-off notes
 (`doc/handoff.rst`, section 15) give the tester's procedure, the power of
-a test (26.4 mW over 38.4 us) and what the top must take again.
+a test (26.7 mW over 38.4 us) and what the top must take again.
 
 The power goal of 1.3 is 60.52 mW: 1.2's power with its SRAM accesses
 counted (60.02 mW) and 0.5 mW for the idle self-test logic, written into
 the configuration with its derivation before any 1.3 power was read.
-Release 1.3 signs 59.94 mW, and 60.13 mW with its own SRAM accesses
-counted.
+Release 1.3 signs 60.18 mW, and 60.36 mW with its own SRAM accesses
+counted (R38; the layout before the mends, R35, signed 59.94 mW).
 
-| Figure | 1.3 (R35) | 1.2 (R27) |
+| Figure | 1.3 (R38) | 1.2 (R27) |
 |---|---|---|
-| Power, workload, signed / SRAMs counted | 59.94 / 60.13 mW | 53.84 / 60.02 mW |
-| Setup slack, slow; hold slack, fast and slow | +0.189 ns; +0.160, +0.463 ns | +0.310 ns; +0.160, +0.459 ns |
-| Clock skew at the registers | 0.269 ns | 0.153 ns |
-| Cells synthesized / placed; cell area | 38,581 / 47,096; 673,006 um2 | 37,369 / 45,467; 652,475 um2 |
-| Scan chains; clock gates; spares; decaps | 510 to 516; 30; 29 clusters, 0.99%; 16,013 | 494 to 500; 25; 28, 0.99%; 17,679 |
-| Coverage, lines / branches | 99.3 / 96.0% | 99.4 / 95.6% |
-| Mutants caught, all / control | 27 of 30 / 19 of 20 | 28 of 30 / 19 of 20 |
+| Power, workload, signed / SRAMs counted | 60.18 / 60.36 mW | 53.84 / 60.02 mW |
+| Setup slack, slow; hold slack, fast and slow | +0.127 ns; +0.158, +0.414 ns | +0.310 ns; +0.160, +0.459 ns |
+| Clock skew at the registers | 0.316 ns | 0.153 ns |
+| Cells synthesized / placed; cell area | 38,416 / 47,012; 672,948 um2 | 37,369 / 45,467; 652,475 um2 |
+| Scan chains; clock gates; spares; decaps | 511 to 516; 30; 29 clusters, 0.99%; 16,363 | 494 to 500; 25; 28, 0.99%; 17,679 |
+| Coverage, lines / branches | 99.3 / 96.1% | 99.4 / 95.6% |
+| Mutants caught, all / control | 27 of 30 / 18 of 20 | 28 of 30 / 19 of 20 |
 
 | Item | Value |
 |---|---|
-| Version | 1.3 release candidate, tag `v1.3-rc1`; `v1.3` waits for the release bar |
-| Commit of the figures | `c17d68f` (R35), recorded by `f95bccd`; RTL frozen at `3112d18` |
-| Sign-off | R35, `signoff run signoff/release_1_3/combiner_equalizer.toml --record`: SIGNOFF PASS, 30 checks, in 10 min 43 s |
-| Clean rebuild | R36, `make signoff` on a clean checkout of `8d71bf9` with an empty build folder and HOME, in 53 min 46 s: SIGNOFF PASS for 1.0, the 1.1 ECO, 1.2 and 1.3, 66 of 66 steps passed, records and rebuilt views equal, the GDS of R35 and the 1.0, 1.1 and 1.2 GDS checksums unchanged |
-| Release run | R37, `signoff run signoff/release_1_3/combiner_equalizer.toml --release` on a clean checkout of `f27619d` with the build of R36, in 9 min 35 s: SIGNOFF FAIL, 30 checks passed and the mutants failed (25 of 30 caught by the design's own bench, 26 needed), so release 1.3 is not released; see below |
-| Full DRC deck | `make drc-full-1.3` on R35: 862 rules with the kit's extra rules, no marker, in 25 min 18 s (beside other runs) |
-| Continuous integration | `.ci/run` on a clean clone of `4c4b20b` with an empty HOME: 19 of 19 targets passed in 14 min 34 s (on `f27619d` likewise in 16 min 50 s, beside R36) |
+| Version | 1.3 release candidate, tag `v1.3-rc2` (the layout of the mended RTL; `v1.3-rc1` marks the layout before the mends); `v1.3` waits for the release bar |
+| Commit of the figures | `ac98857` (R38), recorded by `f9f45cc`; RTL frozen at `9d6921f` |
+| Sign-off | R38, `signoff run signoff/release_1_3/combiner_equalizer.toml --record`: SIGNOFF PASS, 30 checks, in 15 min 30 s (beside other runs) |
+| Clean rebuild | R39, `make signoff` on a clean checkout of `f9f45cc` with an empty build folder and HOME, in 88 min 18 s beside CI and the full DRC deck: SIGNOFF PASS for 1.0, the 1.1 ECO, 1.2 and 1.3, 67 of 67 steps passed, records and rebuilt views equal, the GDS of R38 and the 1.0, 1.1 and 1.2 GDS checksums unchanged |
+| Release run | R40, `signoff run signoff/release_1_3/combiner_equalizer.toml --release` with the build of R38, in 15 min 32 s: SIGNOFF FAIL, 30 checks passed and the mutants failed (25 of 30 caught by the design's own bench, 26 needed), so release 1.3 is not released; see below |
+| Full DRC deck | `make drc-full-1.3` on R38: 862 rules with the kit's extra rules, no marker, in 36 min 24 s (beside R39) |
+| Continuous integration | `.ci/run` on a clean clone of `f9f45cc` with an empty HOME: 21 of 21 targets passed in 26 min 39 s (beside R39) |
 | Rebuild command | `make signoff` (1.0, the 1.1 ECO, 1.2, then 1.3) |
 
 The views of 1.3 are built into `build/release_1_3/views/` and have the
-SHA-256 sums below. The LEF and the four Liberty models are also
+SHA-256 sums below (R38). The LEF and the four Liberty models are also
 committed in `views/1.3/`.
 
 | View | File | SHA-256 |
 |---|---|---|
-| GDS | `combiner_equalizer.gds` | `77381daf515fe207aa6f11bcb3b4776dd3ece0524c498f8639d7b8d5329523e1` |
-| LEF | `combiner_equalizer.lef` | `8d5b6142b21190533e21701f205c2b2778a2f873cebd8d9b8066833b4c7f199a` |
-| Liberty, slow | `combiner_equalizer_slow.lib` | `33994620ef17d7d478947bda2bea5949e6d76e1151a03aee295b295e1543607e` |
-| Liberty, fast | `combiner_equalizer_fast.lib` | `2d1771a02c4a16ab789fba926da62d207e5f1b6fdb9bbd255e72a8f5ef872933` |
-| Liberty, shift mode, slow | `combiner_equalizer_shift_slow.lib` | `2f17b2f18c229bbb78e0fd9810b458cd0923a134b87557ea743d853cf6574c52` |
-| Liberty, shift mode, fast | `combiner_equalizer_shift_fast.lib` | `0c3a48623d855979fbf911f7ee6399c5614363450481a25487ddd2eafd621dd0` |
-| Netlist | `combiner_equalizer.v` | `935fb12ca05bd4ca104ed3550a84f3458aae9f06426b45dae8ee7b3b01f068da` |
-| SPEF | `combiner_equalizer.spef` | `92a5429e4f737f20d0f0eaea5a88a0e877e070266937c2eb1f145d1864f6e11f` |
-| SDC for the top, slow | `combiner_equalizer_slow.sdc` | `cbea235183e47a044db4e7c733258b8763d6aa525ce4f403d1fc399ffffc31de` |
-| SDC for the top, fast | `combiner_equalizer_fast.sdc` | `4c3fd1dc5b2d8e64417c262f114b00f748b84a195a947dcb51f3e9af0acc0b44` |
-| SDC for the top, shift mode, slow | `combiner_equalizer_shift_slow.sdc` | `81085939cd2e873160a2f3b62961a9f4a94e209b1217b41714b26358e6a52cc4` |
-| SDC for the top, shift mode, fast | `combiner_equalizer_shift_fast.sdc` | `f44cae5321ae6518b5880de61eb1def0fc8b307122234a2debbcdc66fb37973c` |
+| GDS | `combiner_equalizer.gds` | `c008cd17a1354588bf7e7bccecea2ad3228008146851333e9f414a07c03f790a` |
+| LEF | `combiner_equalizer.lef` | `c14b9d85de7be7ea48f32656d45789e23b63960440b9c6f4120d1f0d9874b258` |
+| Liberty, slow | `combiner_equalizer_slow.lib` | `2a17742ce15988c94259f65eca38dea8ae322ff8918bd74c43338ebde3792b75` |
+| Liberty, fast | `combiner_equalizer_fast.lib` | `16f5391c8edd5e4804281bfa74f20354414c339ac09fb667c967b4adfa6fcd95` |
+| Liberty, shift mode, slow | `combiner_equalizer_shift_slow.lib` | `81c049bcd27164d86d1839f4cef633a4c58bd756bd7ee2065967d7a9b097b25c` |
+| Liberty, shift mode, fast | `combiner_equalizer_shift_fast.lib` | `7764a6090cbfff4f9c4d38cb4d3e7f1bc7100cf832db511bff76513b165cddfd` |
+| Netlist | `combiner_equalizer.v` | `068b534c97c883fc10672cc1bfe49fd8a931fb73f347e08f14b4ae62bac8bb67` |
+| SPEF | `combiner_equalizer.spef` | `e37a9e8106f8a070064f8f031026fa49e85b5bf9cc65a40e908d919821373b6f` |
+| SDC for the top, slow | `combiner_equalizer_slow.sdc` | `3a3b2a16fa1c1aefd9b394637878894623ea1e36f1d8b0a2e2e991b20521be96` |
+| SDC for the top, fast | `combiner_equalizer_fast.sdc` | `92bfa03687294eaf2b856047f00df6b3e03281cae93702b7628ae7b45ccd59b8` |
+| SDC for the top, shift mode, slow | `combiner_equalizer_shift_slow.sdc` | `10b27ddea8bd7983f015fae38b551b0c57b6a3962a3777ab85d2a0b286b5e0e3` |
+| SDC for the top, shift mode, fast | `combiner_equalizer_shift_fast.sdc` | `75aa14d947d073450ef8975653586b90563172f9dc0a9fdacf07f8d19a224d12` |
 
 Open in 1.3: the release run fails its mutant bar. At a release the
 sign-off counts the mutants caught by the design's own bench alone, which
@@ -210,9 +229,13 @@ and the test-mode bench, and the third fails the 1.0 test-mode bench
 (`make mbist-bench-bad`, `make mbist-test-mode-bench-bad`, and the
 sign-off's extra benches, which count outside a release). A design bench
 that drives `test_mode`, or a portable fault model of the macro, would be
-needed to close it; the locked bench allows neither. Clock skew at
-the registers rose from 0.153 to 0.269 ns, since the self-test branch hangs
-0.18 ns after the core mean; port skew stays within its limits.
+needed to close it; the locked bench allows neither. In the control draw,
+the step enable of the diversity line's `refill_2` held at 1 (number 92)
+survives every bench: under the specification's inputs it cannot be told
+from the design, by reasoning given in `doc/verification.rst`, section 11,
+not by a proof. Clock skew at the registers rose from 0.153 ns (1.2) to
+0.316 ns, since the self-test branch hangs 0.2 ns after the core mean and
+its compare registers arrive latest; port skew stays within its limits.
 
 ## Release 1.2
 
@@ -385,7 +408,8 @@ The test command, which continuous integration runs:
 It runs the sign-off command's function checks (lock, design, bench,
 coverage, mutants) on the 1.0 sources, on the patched 1.1 sources, on the
 1.2 sources and on the 1.3 sources, the gating testbench of 1.2 with its
-enable mutants, the self-test testbench of 1.3 with its mutants, the flow
+enable mutants, the self-test testbench of 1.3 with its mutants, the 1.3
+power-up bench from drawn register states with its bad run, the flow
 through placement of 1.0, 1.2 and 1.3 with the floorplan and scan check,
 the equivalence of each placed netlist and of the 1.1 netlist with its RTL,
 and the early sign-off runs. `make signoff` rebuilds release 1.0 from the
@@ -397,7 +421,7 @@ pin comparisons with 1.0 and the shift-mode check of the views, and then
 for release 1.2, with the gating testbench, the clock-gate report, the power
 tables against 1.1 and the drop-in checks against 1.1 (pins, feed points,
 mean clock arrival, model arcs), and then for release 1.3, with the
-self-test and test-mode benches, `steer_fade` on the 1.3 netlists, the power
+self-test, test-mode and power-up benches, `steer_fade` on the 1.3 netlists, the power
 against 1.2 and against the count-based SRAM estimate, and the drop-in
 checks against 1.2 (outline, pins and pin order, SRAM places, supply
 shapes, feed points, mean clock arrival, model arcs, views by corner, scan
