@@ -229,11 +229,13 @@ that of R38.
 
 CI (``.ci/run``) on a clean clone of ``f9f45cc`` with an empty HOME passed
 21 of 21 targets in 26 min 39 s, beside R39; it now runs the power-up
-bench and its bad run. ``make drc-full-1.3`` on the R38 GDS ran the kit's
-862 rules with the extra rules and found no marker, in 36 min 24 s beside
-R39. ``make density-table-1.3`` read the R38 GDS for the hand-off notes,
-section 11: every window below a minimum on some layer, none above a
-maximum, as before.
+bench and its bad run. On ``1f9b507``, which adds documents, lines of
+``make help`` and the run record, it passed 21 of 21 in 22 min 46 s.
+``make drc-full-1.3`` on the R38 GDS ran the kit's 862 rules with the
+extra rules and found no marker, in 36 min 24 s beside R39. ``make
+density-table-1.3`` read the R38 GDS for the hand-off notes, section 11:
+every window below a minimum on some layer, none above a maximum, as
+before.
 
 R40 ran ``signoff run --release`` on the 1.3 configuration at ``c75de05``,
 whose sources, flow and configuration are those of ``f9f45cc``, with the

@@ -194,7 +194,7 @@ counted (R38; the layout before the mends, R35, signed 59.94 mW).
 | Clean rebuild | R39, `make signoff` on a clean checkout of `f9f45cc` with an empty build folder and HOME, in 88 min 18 s beside CI and the full DRC deck: SIGNOFF PASS for 1.0, the 1.1 ECO, 1.2 and 1.3, 67 of 67 steps passed, records and rebuilt views equal, the GDS of R38 and the 1.0, 1.1 and 1.2 GDS checksums unchanged |
 | Release run | R40, `signoff run signoff/release_1_3/combiner_equalizer.toml --release` with the build of R38, in 15 min 32 s: SIGNOFF FAIL, 30 checks passed and the mutants failed (25 of 30 caught by the design's own bench, 26 needed), so release 1.3 is not released; see below |
 | Full DRC deck | `make drc-full-1.3` on R38: 862 rules with the kit's extra rules, no marker, in 36 min 24 s (beside R39) |
-| Continuous integration | `.ci/run` on a clean clone of `f9f45cc` with an empty HOME: 21 of 21 targets passed in 26 min 39 s (beside R39) |
+| Continuous integration | `.ci/run` on a clean clone of `1f9b507` with an empty HOME: 21 of 21 targets passed in 22 min 46 s (on `f9f45cc` likewise in 26 min 39 s, beside R39); later commits change only the README and the run record |
 | Rebuild command | `make signoff` (1.0, the 1.1 ECO, 1.2, then 1.3) |
 
 The views of 1.3 are built into `build/release_1_3/views/` and have the
